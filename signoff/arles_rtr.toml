@@ -1,0 +1,41 @@
+# Arles-RTR sign-off configuration
+include = "signoff/arles_rtr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/arles_rtr/1_synth.v"
+odb = "build/arles_rtr/6_final.odb"
+gds = "build/arles_rtr/6_final.gds"
+
+# SRAM macros with own behavioral models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/arles_rtr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arles_rtr_shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, so the RTL leaves scan_in unread and scan_out tied low"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken through its own two-flop synchronizer"
