@@ -1,0 +1,995 @@
+// Arles-RTR testbench runs
+
+    // ------------------------------------------------------------------
+    // workload: permutation traffic on all five inputs
+    // ------------------------------------------------------------------
+
+    static function int local_flits();
+      return mst_aw_count + mst_w_count + mst_ar_count + slv_b_count + slv_r_count + slv_r_bursts;
+    endfunction
+
+    // keep every input of one permutation busy
+    static function void feed_permutation(input int phase);
+      int outputs[4];
+      if (phase == 0) begin
+        outputs[PORT_N] = PORT_S;
+        outputs[PORT_S] = PORT_N;
+        outputs[PORT_E] = PORT_W;
+        outputs[PORT_W] = PORT_E;
+      end else begin
+        outputs[PORT_N] = PORT_L;
+        outputs[PORT_S] = PORT_N;
+        outputs[PORT_E] = PORT_W;
+        outputs[PORT_W] = PORT_E;
+      end
+      for (int d = 0; d < 4; d++) begin
+        while (queued_flits(d) < 48) begin
+          if (outputs[d] == PORT_L) begin
+            void'(link_multicast(d, OP_RELEASE, tx, ty + 2, tx, ty, 0, 2, COLLECTIVE_BEATS, 4'(d), 1));
+          end else begin
+            int vc;
+            vc = $urandom_range(4) == 0 ? 1 : 0;
+            void'(transit(d, outputs[d], vc, $urandom_range(17, 2), 1));
+          end
+        end
+      end
+      while (aw_queue.size() < 3) begin
+        if (phase == 0) begin
+          void'(master_write(tx, ty, 15, 4'($urandom_range(15)), OP_UNICAST, 0, 0));
+        end else begin
+          reduction_job job;
+          job = make_reduction(OP_INT_ADD, tx, ty - 1, tx, ty, 0, 1, COLLECTIVE_BEATS, 4'($urandom_range(15)));
+          inject_reduction(job, 5'b10000);
+        end
+      end
+    endfunction
+
+    static task workload_phase(input int phase, input int cycles, input int warmup, inout real worst, inout real total, inout int measured);
+      int start_count[5];
+      int end_count[5];
+      int window;
+      window = cycles - warmup;
+      for (int c = 0; c < cycles; c++) begin
+        @(negedge clk_core);
+        feed_permutation(phase);
+        if (c == warmup) begin
+          for (int d = 0; d < 4; d++) start_count[d] = link_flits_out[d];
+          start_count[PORT_L] = local_flits();
+        end
+      end
+      for (int d = 0; d < 4; d++) end_count[d] = link_flits_out[d];
+      end_count[PORT_L] = local_flits();
+      for (int p = 0; p < 5; p++) begin
+        real percent;
+        percent = 100.0 * real'(end_count[p] - start_count[p]) / real'(window);
+        progress($sformatf("workload phase %0d: output %s carried %0d flits in %0d cycles (%0.1f%%)", phase, port_name(p),
+                 end_count[p] - start_count[p], window, percent));
+        if (percent < worst) worst = percent;
+        total += percent;
+        measured++;
+      end
+    endtask
+
+    static task test_workload();
+      real worst;
+      real total;
+      int measured;
+      worst = 1000.0;
+      total = 0.0;
+      measured = 0;
+      progress("workload: phase 0, N->S S->N E->W W->E and local writes into this tile");
+      workload_phase(0, 1700, 300, worst, total, measured);
+      wait_quiet(4000, "workload phase 0");
+      progress("workload: phase 1, N->L (releases) L->S (reduction contributions) S->N E->W W->E");
+      workload_phase(1, 1700, 300, worst, total, measured);
+      wait_quiet(4000, "workload phase 1");
+      $display("FIGURE port_throughput_pct %0.1f", worst);
+      $display("FIGURE port_throughput_mean_pct %0.1f", total / real'(measured));
+      if (worst < 99.0) fail($sformatf("port throughput %0.1f%% is below one flit per port per cycle (Arles-RTR requirements, Function)", worst));
+    endtask
+
+    // ------------------------------------------------------------------
+    // latency: uncontended head flits
+    // ------------------------------------------------------------------
+
+    // one uncontended packet, head latency pin to pin
+    static task latency_probe(input int in_port, input int out_port, input int vc, input int flits, inout int worst);
+      link_packet packet;
+      int latency;
+      packet = transit(in_port, out_port, vc, flits, 0);
+      packet = pool[out_port][vc][pool[out_port][vc].size() - 1];
+      send_packet(in_port, packet);
+      wait_quiet(200, "latency packet");
+      latency = packet.first_cycle - packet.send_cycle - 1;
+      progress($sformatf("latency %s -> %s VC%0d %0d-flit packet: head in %0d cycles", port_name(in_port), port_name(out_port), vc, flits, latency));
+      if (latency > worst) worst = latency;
+      if (packet.flit_cycles.size() == flits && packet.flit_cycles[flits-1] - packet.flit_cycles[0] != flits - 1) begin
+        fail($sformatf("latency packet %s -> %s: %0d flits took %0d cycles at the output", port_name(in_port), port_name(out_port), flits, packet.flit_cycles[flits-1] - packet.flit_cycles[0] + 1));
+      end
+    endtask
+
+    static task test_latency();
+      int pairs_in[$];
+      int pairs_out[$];
+      int worst;
+      link_packet packet;
+      master_txn txn;
+      worst = 0;
+      pairs_in = '{PORT_N, PORT_S, PORT_E, PORT_W, PORT_E, PORT_E, PORT_W, PORT_W};
+      pairs_out = '{PORT_S, PORT_N, PORT_W, PORT_E, PORT_N, PORT_S, PORT_N, PORT_S};
+      for (int probe = 0; probe < 32; probe++) begin
+        latency_probe(pairs_in[(probe / 2) % 8], pairs_out[(probe / 2) % 8], probe / 16, probe % 2 == 0 ? 1 : 4, worst);
+      end
+      $display("FIGURE head_latency_cycles %0d", worst);
+      if (worst > 6) fail($sformatf("head latency %0d cycles exceeds the 6-cycle limit (Arles-RTR requirements, Fixed latencies)", worst));
+      txn = master_write(tx + 3, ty, 0, 4'd1, OP_UNICAST, 0, 0);
+      wait_quiet(300, "local injection latency");
+      if (txn.finished && pool[PORT_E][0].size() == 0) progress("local injection: write delivered on E");
+      packet = link_write_to_local(PORT_W, tx - 2, ty, 0, 4'd2, 1);
+      wait_quiet(300, "local ejection latency");
+    endtask
+
+    // ------------------------------------------------------------------
+    // reductions
+    // ------------------------------------------------------------------
+
+    // back-to-back reductions, at most two open at this router
+    static task reduction_stream(input string label, input logic [3:0] op_a, input logic [3:0] op_b, input int root_x,
+                                    input int root_y, input int mask_x_a, input int mask_y_a, input int mask_x_b,
+                                    input int mask_y_b, input int base_x, input int base_y, input int count,
+                                    input int beats, output real percent);
+      reduction_job jobs[$];
+      int flows;
+      int waited;
+      percent = 0.0;
+      for (int k = 0; k < count; k++) begin
+        reduction_job job;
+        if (k >= 2) begin
+          waited = 0;
+          while (!reduction_done(jobs[k-2]) && waited < 4000) begin
+            @(negedge clk_core);
+            waited++;
+          end
+          if (!reduction_done(jobs[k-2])) begin
+            fail($sformatf("%s: reduction %0d gave no result in 4000 cycles", label, k - 2));
+            break;
+          end
+        end
+        if (k % 2 == 0) job = make_reduction(op_a, root_x, root_y, base_x, base_y, mask_x_a, mask_y_a, beats, 4'(k));
+        else job = make_reduction(op_b, root_x, root_y, base_x, base_y, mask_x_b, mask_y_b, beats, 4'(k));
+        inject_reduction(job, 5'b11111);
+        jobs.push_back(job);
+      end
+      wait_quiet(6000, label);
+      flows = count_bits(256'(jobs[0].expect_set));
+      if (jobs.size() == count && reduction_done(jobs[0]) && reduction_done(jobs[count-1])) begin
+        int span;
+        span = reduction_done_cycle(jobs[count-1]) - reduction_done_cycle(jobs[0]);
+        percent = 100.0 * real'((count - 1) * (beats + 1)) * real'(flows - 1) / real'(span);
+        progress($sformatf("%s: %0d flows, %0d result flits in %0d cycles, %0.1f%% of one flit per %0d cycles",
+                 label, flows, (count - 1) * (beats + 1), span, percent, flows - 1));
+      end
+    endtask
+
+    static task test_reduce();
+      real five_fp32;
+      real five_int32;
+      real two_fp32;
+      real two_int32;
+      real four_bf16;
+      progress("reduce: five FP32 flows, this tile as root");
+      fpu_allowed_ops = 4'b0001;
+      reduction_stream("five-flow FP32 add", OP_FP32_ADD, OP_FP32_ADD, tx, ty, 15, 15, 7, 7, 0, 0, 8, COLLECTIVE_BEATS, five_fp32);
+      progress("reduce: five INT32 flows, this tile as root");
+      fpu_allowed_ops = 4'b0000;
+      reduction_stream("five-flow INT32 add", OP_INT_ADD, OP_INT_ADD, tx, ty, 15, 15, 7, 7, 0, 0, 6, COLLECTIVE_BEATS, five_int32);
+      progress("reduce: two FP32 flows (W and E), this tile as root");
+      fpu_allowed_ops = 4'b0001;
+      reduction_stream("two-flow FP32 add", OP_FP32_ADD, OP_FP32_ADD, tx, ty, 2, 0, 10, 0, tx - 1, ty, 8, COLLECTIVE_BEATS, two_fp32);
+      progress("reduce: two INT32 flows (L and W), this tile as a middle router");
+      fpu_allowed_ops = 4'b0000;
+      reduction_stream("two-flow INT32 add", OP_INT_ADD, OP_INT_ADD, tx + 4, ty, 1, 0, 3, 0, tx - 1, ty, 8, COLLECTIVE_BEATS, two_int32);
+      progress("reduce: four BF16 flows (L W E S), this tile as a middle router");
+      fpu_allowed_ops = 4'b0100;
+      reduction_stream("four-flow BF16 add", OP_BF16_ADD, OP_BF16_ADD, tx, ty + 3, 15, 7, 7, 7, 0, 0, 4, COLLECTIVE_BEATS, four_bf16);
+      $display("FIGURE reduce_throughput_pct %0.1f", five_fp32);
+      $display("FIGURE reduce_five_int32_pct %0.1f", five_int32);
+      $display("FIGURE reduce_two_fp32_pct %0.1f", two_fp32);
+      $display("FIGURE reduce_two_int32_pct %0.1f", two_int32);
+      if (five_fp32 < 99.0) fail($sformatf("five-flow FP32 reduction at %0.1f%% of one flit per 4 cycles (Arles-RTR requirements, Function: n flows yield one flit every n-1 cycles)", five_fp32));
+      if (five_int32 < 99.0) fail($sformatf("five-flow INT32 reduction at %0.1f%% of one flit per 4 cycles", five_int32));
+      if (two_fp32 < 99.0) fail($sformatf("two-flow FP32 reduction at %0.1f%% of one flit per cycle", two_fp32));
+      if (two_int32 < 99.0) fail($sformatf("two-flow INT32 reduction at %0.1f%% of one flit per cycle (8 integer lanes)", two_int32));
+    endtask
+
+    // every operation, and INT32 mixed with FP32 in flight together
+    static task test_mixed();
+      real percent;
+      logic [3:0] ops[$];
+      progress("mixed: INT32 add and FP32 add reductions open together, five flows");
+      fpu_allowed_ops = 4'b0001;
+      reduction_stream("mixed INT32/FP32", OP_INT_ADD, OP_FP32_ADD, tx, ty, 15, 15, 7, 7, 0, 0, 8, COLLECTIVE_BEATS, percent);
+      progress("mixed: FP32 max and INT32 min");
+      fpu_allowed_ops = 4'b0010;
+      reduction_stream("mixed FP32 max/INT32 min", OP_FP32_MAX, OP_INT_MIN, tx, ty, 15, 15, 7, 7, 0, 0, 4, 16, percent);
+      progress("mixed: BF16 max and INT32 max, middle router");
+      fpu_allowed_ops = 4'b1000;
+      reduction_stream("mixed BF16 max/INT32 max", OP_BF16_MAX, OP_INT_MAX, tx, ty + 3, 15, 7, 7, 7, 0, 0, 4, 16, percent);
+      ops = '{OP_INT_ADD, OP_INT_MIN, OP_INT_MAX, OP_INT_AND, OP_INT_OR, OP_FP32_ADD, OP_FP32_MAX, OP_BF16_ADD, OP_BF16_MAX, OP_BARRIER};
+      fpu_allowed_ops = 4'b1111;
+      foreach (ops[i]) begin
+        reduction_job job;
+        progress($sformatf("mixed: op %0d, three flows (L W S) as root, short packets", ops[i]));
+        job = make_reduction(ops[i], tx, ty, 0, 0, 7, 7, 3 + i % 5, 4'(i));
+        inject_reduction(job, 5'b11111);
+        wait_quiet(1500, $sformatf("op %0d reduction", ops[i]));
+      end
+      progress("mixed: single contribution forwarded unmerged");
+      begin
+        reduction_job job;
+        job = make_reduction(OP_INT_ADD, tx + 2, ty, tx - 1, ty, 0, 0, 5, 4'd9);
+        inject_reduction(job, 5'b11111);
+        wait_quiet(800, "single-flow reduction");
+      end
+      fpu_allowed_ops = 4'b0000;
+      progress("mixed: INT32 only phase, the offload port must stay idle");
+      begin
+        int count_before;
+        count_before = fpu_requests;
+        reduction_stream("INT32 AND/OR", OP_INT_AND, OP_INT_OR, tx, ty, 15, 15, 7, 7, 0, 0, 4, 8, percent);
+        if (fpu_requests != count_before) fail("integer reductions used the offload port");
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // multicast and barrier
+    // ------------------------------------------------------------------
+
+    static task test_mcast();
+      master_txn txn;
+      link_packet packet;
+      reduction_job job;
+      fpu_allowed_ops = 4'b0000;
+
+      progress("mcast: link multicast from W forks to E N S and L in one cycle");
+      packet = link_multicast(PORT_W, OP_MCAST, tx - 3, ty, tx - 1, ty - 1, 3, 3, 9, 4'd1, 1);
+      wait_quiet(600, "link multicast");
+
+      progress("mcast: local 64-beat multicast over the whole mesh, cut into packets, one B");
+      set_bounds(7, 7);
+      txn = master_write(0, 0, 63, 4'd2, OP_MCAST, 7, 7);
+      wait_quiet(3000, "local multicast");
+      if (!txn.finished) fail("local multicast got no B");
+
+      progress("mcast: two crossing full-mesh multicast bursts and a local one (design review finding 1)");
+      txn = master_write(0, 0, 63, 4'd3, OP_MCAST, 7, 7);
+      for (int k = 0; k < 3; k++) begin
+        void'(link_multicast(PORT_S, OP_MCAST, 0, 0, 0, 0, 7, 7, k == 2 ? 2 : COLLECTIVE_BEATS, 4'd4, 1));
+        void'(link_multicast(PORT_N, OP_MCAST, 7, 7, 0, 0, 7, 7, k == 2 ? 2 : COLLECTIVE_BEATS, 4'd5, 1));
+        void'(link_multicast(PORT_E, OP_MCAST, 7, ty, 0, 0, 7, 7, k == 2 ? 2 : COLLECTIVE_BEATS, 4'd6, 1));
+      end
+      wait_quiet(5000, "crossing multicasts");
+      if (!txn.finished) fail("crossing multicasts: the local burst got no B");
+
+      progress("mcast: same-cycle multicasts with overlapping targets (design review finding 5)");
+      for (int variant = 0; variant < 4; variant++) begin
+        link_packet first;
+        link_packet second;
+        int release_cycle;
+        for (int k = 0; k <= variant; k++) begin
+          void'(transit(PORT_W, k % 2 != 0 ? PORT_S : PORT_N, 0, 2 + k, 1));
+          void'(transit(PORT_E, k % 2 != 0 ? PORT_N : PORT_S, 0, 3, 1));
+          if (variant % 2 != 0) void'(transit(PORT_S, PORT_N, 0, 2, 1));
+        end
+        wait_quiet(400, "pointer preamble");
+        link_hold[PORT_W] = 1;
+        link_hold[PORT_E] = 1;
+        link_hold[PORT_N] = 1;
+        link_hold[PORT_S] = 1;
+        first = link_multicast(PORT_W, OP_MCAST, 0, ty, 0, 0, 7, 7, COLLECTIVE_BEATS, 4'd7, 1);
+        second = link_multicast(PORT_E, OP_MCAST, 7, ty, 0, 0, 7, 7, COLLECTIVE_BEATS, 4'd8, 1);
+        if (variant >= 2) begin
+          void'(link_multicast(PORT_N, OP_MCAST, tx, 7, 0, 0, 7, 7, 15, 4'd9, 1));
+          void'(link_multicast(PORT_S, OP_MCAST, tx, 0, 0, 0, 7, 7, 15, 4'd10, 1));
+        end
+        @(negedge clk_core);
+        release_cycle = cycle;
+        link_hold[PORT_W] = 0;
+        link_hold[PORT_E] = 0;
+        link_hold[PORT_N] = 0;
+        link_hold[PORT_S] = 0;
+        wait_quiet(1500, $sformatf("overlapping multicasts variant %0d", variant));
+        if (pool[PORT_N][0].size() == 0 && pool[PORT_S][0].size() == 0) begin
+          int finish;
+          finish = cycle;
+          progress($sformatf("overlapping multicasts variant %0d: both delivered", variant));
+        end
+      end
+
+      progress("mcast: barrier with this tile as root, release multicast from its NI");
+      job = make_reduction(OP_BARRIER, tx, ty, 0, 0, 7, 7, 1, 4'd11);
+      inject_reduction(job, 5'b11111);
+      wait_quiet(1500, "barrier at root");
+
+      progress("mcast: barrier through this tile, release arriving from the root");
+      job = make_reduction(OP_BARRIER, tx, 7, 0, 0, 7, 7, 1, 4'd12);
+      inject_reduction(job, 5'b11111);
+      wait_quiet(1500, "barrier arrival forwarded");
+      void'(link_multicast(PORT_N, OP_RELEASE, tx, 7, 0, 0, 7, 7, 1, 4'd12, 1));
+      wait_quiet(1500, "barrier release at this tile");
+
+      progress("mcast: release multicast through this tile in both dimensions");
+      void'(link_multicast(PORT_W, OP_RELEASE, 1, ty, 0, 0, 7, 7, 4, 4'd13, 1));
+      wait_quiet(1500, "release from W");
+      set_bounds(15, 15);
+    endtask
+
+    // ------------------------------------------------------------------
+    // AXI ordering, bursts and responses
+    // ------------------------------------------------------------------
+
+    static task test_axi();
+      master_txn first;
+      master_txn second;
+      link_packet packet;
+      local_write write;
+      fpu_allowed_ops = 4'b0000;
+
+      progress("axi: same write ID to two destinations, the first one slow");
+      response_delay[PORT_E] = 160;
+      response_delay[PORT_W] = 4;
+      first = master_write(tx + 4, ty, 3, 4'd3, OP_UNICAST, 0, 0);
+      second = master_write(tx - 4, ty, 3, 4'd3, OP_UNICAST, 0, 0);
+      void'(master_write(tx, ty, 2, 4'd3, OP_UNICAST, 0, 0));
+      void'(master_write(tx, ty + 2, 1, 4'd4, OP_UNICAST, 0, 0));
+      wait_quiet(2000, "same-ID writes");
+      if (first.finished && second.finished && second.finish_cycle < first.finish_cycle) fail("same-ID B responses out of order");
+
+      progress("axi: same read ID to two destinations, the first one slow");
+      response_delay[PORT_N] = 160;
+      response_delay[PORT_S] = 4;
+      first = master_read(tx, ty + 3, 3, 4'd5);
+      second = master_read(tx, ty - 3, 3, 4'd5);
+      void'(master_read(tx, ty, 1, 4'd5));
+      void'(master_read(tx + 1, ty, 0, 4'd6));
+      wait_quiet(2000, "same-ID reads");
+      for (int d = 0; d < 4; d++) response_delay[d] = 8;
+
+      progress("axi: mixed reads and writes through every link, and into this tile from every link");
+      response_jitter = 30;
+      for (int i = 0; i < 40; i++) begin
+        int dx;
+        int dy;
+        int len;
+        dx = $urandom_range(15);
+        dy = $urandom_range(15);
+        len = $urandom_range(7) == 0 ? $urandom_range(63, 16) : $urandom_range(15);
+        if ($urandom_range(1) != 0) void'(master_write(dx, dy, len, 4'($urandom_range(15)), OP_UNICAST, 0, 0));
+        else void'(master_read(dx, dy, len, 4'($urandom_range(15))));
+      end
+      void'(master_write(tx + 3, ty, 255, 4'd1, OP_UNICAST, 0, 0));
+      void'(master_read(tx, ty - 2, 255, 4'd2));
+      for (int k = 0; k < 4; k++) begin
+        void'(link_write_to_local(PORT_W, tx - 1 - k, ty, $urandom_range(15), 4'(k), 1));
+        void'(link_write_to_local(PORT_E, tx + 1 + k, ty, $urandom_range(15), 4'(k), 1));
+        void'(link_read_to_local(PORT_N, k, ty + 1 + k, $urandom_range(15), 4'(k)));
+        void'(link_read_to_local(PORT_S, k, ty - 1 - (k % 4), $urandom_range(15), 4'(k)));
+      end
+      void'(link_write_to_local(PORT_N, 3, ty + 2, 255, 4'd9, 1));
+      wait_quiet(8000, "mixed AXI traffic");
+      response_jitter = 4;
+
+      progress("axi: 20 reads into this tile with a slow cluster slave (outstanding table)");
+      slave_r_delay = 60;
+      for (int k = 0; k < 20; k++) begin
+        int port;
+        port = k % 4;
+        if (port == PORT_N) void'(link_read_to_local(PORT_N, k % 16, ty + 1, 3, 4'(k)));
+        else if (port == PORT_S) void'(link_read_to_local(PORT_S, k % 16, ty - 1, 3, 4'(k)));
+        else if (port == PORT_E) void'(link_read_to_local(PORT_E, tx + 1, ty, 3, 4'(k)));
+        else void'(link_read_to_local(PORT_W, tx - 1, ty, 3, 4'(k)));
+      end
+      wait_quiet(6000, "outstanding reads");
+      slave_r_delay = 2;
+
+      progress("axi: 64-beat multicast cut into 32-flit packets, one B with the worst response");
+      error_tiles[4*16+7] = 1;
+      first = master_write(4, 4, 63, 4'd7, OP_MCAST, 3, 3);
+      wait_quiet(3000, "multicast burst");
+      if (!first.finished) fail("multicast burst got no B");
+      error_tiles = '0;
+
+      progress("axi: 64-beat write into this tile, W beats back to back on axi_mst_ (design review finding 7)");
+      packet = link_write_to_local(PORT_W, tx - 2, ty, 63, 4'd3, 0);
+      write = write_pool[write_pool.size() - 1];
+      send_packet(PORT_W, packet);
+      wait_quiet(1000, "64-beat write into this tile");
+      if (write.done) begin
+        real percent;
+        percent = 100.0 * 64.0 / real'(write.done_cycle - write.first_cycle + 1);
+        $display("FIGURE local_output_pct %0.1f", percent);
+        if (write.gaps != 0) fail($sformatf("64-beat write into this tile: W beats on axi_mst_ had %0d gaps with the slave always ready", write.gaps));
+      end
+      first = master_write(tx, ty, 63, 4'd4, OP_UNICAST, 0, 0);
+      write = write_pool[write_pool.size() - 1];
+      wait_quiet(1000, "64-beat local write from the cluster");
+      if (write.done && write.gaps != 0) note($sformatf("64-beat write from this cluster into itself: %0d gaps on axi_mst_", write.gaps));
+
+      progress("axi: reserved AWUSER op answered SLVERR, nothing injected");
+      first = master_write(tx + 1, ty, 1, 4'd5, 4'd7, 0, 0);
+      second = master_write(tx + 1, ty, 1, 4'd6, 4'd14, 0, 0);
+      wait_quiet(500, "reserved op");
+    endtask
+
+    // ------------------------------------------------------------------
+    // resets
+    // ------------------------------------------------------------------
+
+    static task background_links(input int packets);
+      for (int k = 0; k < packets; k++) begin
+        void'(transit(PORT_N, PORT_S, k % 2, 6, 1));
+        void'(transit(PORT_S, PORT_N, k % 2, 6, 1));
+        void'(transit(PORT_E, PORT_W, 0, 6, 1));
+        void'(transit(PORT_W, PORT_E, 1, 6, 1));
+      end
+    endtask
+
+    static task test_reset_core();
+      master_txn txn;
+      reduction_job job;
+      logic [31:0] value;
+      logic [1:0] resp;
+      bit ok;
+      bit write_ok;
+      bit read_ok;
+      logic [1:0] write_resp;
+      logic [31:0] read_value;
+
+      progress("reset_core: traffic, a half-sent burst, outstanding reads and an open reduction");
+      reg_write(REG_BOUNDS, 32'h0000_0E0E);
+      background_links(8);
+      slave_r_delay = 80;
+      response_delay[PORT_N] = 400;
+      void'(link_read_to_local(PORT_W, tx - 1, ty, 7, 4'd1));
+      void'(link_write_to_local(PORT_E, tx + 1, ty, 20, 4'd2, 1));
+      txn = master_write(tx + 2, ty, 15, 4'd3, OP_UNICAST, 0, 0);
+      txn.hold_after = 5;
+      void'(master_read(tx, ty + 3, 3, 4'd4));
+      fpu_allowed_ops = 4'b0001;
+      job = make_reduction(OP_FP32_ADD, tx, ty, 0, 0, 15, 15, 16, 4'd5);
+      inject_reduction(job, 5'b01010);
+      wait_cycles(60);
+      if (txn.beats_accepted != 5) note($sformatf("half-sent burst had %0d W beats accepted before the reset", txn.beats_accepted));
+
+      progress("reset_core: cfg write accepted just before the core reset must finish after it");
+      fork
+        cfg_write(REG_CTRL, 32'h1, write_resp, write_ok);
+        begin
+          wait_cycles(6);
+          core_reset(12);
+          slave_r_delay = 2;
+          response_delay[PORT_N] = 8;
+          progress("reset_core: released, AW in the first cycle after");
+          txn = master_write(tx + 1, ty, 3, 4'd1, OP_UNICAST, 0, 0);
+          void'(master_read(tx - 2, ty, 1, 4'd2));
+          repeat (link_reset_gap) @(negedge clk_core);
+          progress($sformatf("reset_core: a flit on every link %0d cycle(s) after the first cycle", link_reset_gap));
+          void'(transit(PORT_N, PORT_S, 0, 2, 1));
+          void'(transit(PORT_S, PORT_N, 1, 1, 1));
+          void'(transit(PORT_E, PORT_N, 0, 3, 1));
+          void'(transit(PORT_W, PORT_E, 0, 2, 1));
+        end
+      join
+      if (!write_ok) fail("cfg write accepted before the core reset never finished");
+      wait_quiet(2000, "after core reset");
+      if (!txn.finished) fail("AW issued in the first cycle after the core reset got no B");
+
+      progress("reset_core: cfg read issued during a core reset waits for its end");
+      fork
+        core_reset(30);
+        begin
+          wait_cycles(4);
+          cfg_read(REG_TILE, read_value, resp, read_ok);
+        end
+      join
+      if (!read_ok) fail("cfg read during the core reset never finished");
+      else if (read_value != {24'h0, 4'(ty), 4'(tx)}) fail($sformatf("cfg read during the core reset returned %08h", read_value));
+
+      reg_read(REG_BOUNDS, value);
+      if (value != 32'h0000_0F0F) note($sformatf("MESH_BOUNDS after a core reset reads %08h (reset value 00000F0F)", value));
+
+      progress("reset_core: the router works after the resets");
+      set_bounds(15, 15);
+      job = make_reduction(OP_FP32_ADD, tx, ty, 0, 0, 15, 15, 8, 4'd6);
+      inject_reduction(job, 5'b11111);
+      void'(master_write(0, 0, 40, 4'd7, OP_MCAST, 3, 3));
+      background_links(3);
+      wait_quiet(3000, "traffic after core reset");
+    endtask
+
+    static task test_reset_cfg();
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      logic [31:0] value;
+      logic [1:0] resp;
+      bit ok;
+      master_txn txn;
+
+      progress("reset_cfg: program bounds, start traffic that uses them");
+      set_bounds(6, 7);
+      reg_write(REG_CTRL, 32'h1);
+      reg_read(REG_FLITS_E, count_before);
+      background_links(30);
+      txn = master_write(0, 0, 40, 4'd1, OP_MCAST, 15, 15);
+
+      progress("reset_cfg: cfg reset in the middle of a register write");
+      fork
+        cfg_write(REG_FLITS_N, 32'h1234_5678, resp, ok);
+        begin
+          @(posedge clk_cfg);
+          @(posedge clk_cfg);
+          cfg_reset(6);
+          progress("reset_cfg: released, AXI4-Lite read in the first cycle after");
+        end
+      join
+      cfg_read(REG_BOUNDS, value, resp, ok);
+      if (!ok) fail("cfg read in the first cycle after the cfg reset got no response");
+      else if (value != 32'h0000_0706 || resp != RESP_OKAY) fail($sformatf("MESH_BOUNDS after a cfg reset reads %08h resp %0d, expected 00000706 (a cfg reset leaves configuration untouched)", value, resp));
+      reg_expect(REG_CTRL, 32'h1, "CTRL after cfg reset");
+      reg_read(REG_FLITS_E, count_after);
+      if (count_after <= count_before) fail($sformatf("FLITS_E went from %0d to %0d across a cfg reset with traffic on E (counters must be untouched)", count_before, count_after));
+      wait_quiet(3000, "traffic across the cfg reset");
+      if (!txn.finished) fail("multicast across the cfg reset got no B");
+
+      progress("reset_cfg: register accesses stay paired with their responses");
+      reg_write(REG_BOUNDS, 32'h0000_0505);
+      reg_expect(REG_BOUNDS, 32'h0000_0505, "MESH_BOUNDS");
+      reg_expect(REG_TILE, {24'h0, 4'(ty), 4'(tx)}, "TILE");
+      reg_expect(REG_VERSION, 32'h0001_0000, "VERSION");
+      set_bounds(15, 15);
+
+      progress("reset_cfg: cfg reset while idle, write in the first cycle after");
+      cfg_reset(3);
+      cfg_write(REG_BOUNDS, 32'h0000_0C0B, resp, ok);
+      if (!ok || resp != RESP_OKAY) fail("cfg write in the first cycle after a cfg reset failed");
+      reg_expect(REG_BOUNDS, 32'h0000_0C0B, "MESH_BOUNDS");
+      set_bounds(15, 15);
+    endtask
+
+    // ------------------------------------------------------------------
+    // registers
+    // ------------------------------------------------------------------
+
+    static task test_regs();
+      logic [31:0] value;
+      logic [1:0] resp;
+      bit ok;
+      logic [11:0] counters[$];
+      int start_out[4];
+      int start_local;
+      int start_aw;
+      int start_ar;
+      int expected;
+      reduction_job job;
+      master_txn txn;
+
+      counters = '{REG_FLITS_N, REG_FLITS_E, REG_FLITS_S, REG_FLITS_W, REG_FLITS_L, REG_MCAST_GRANTS, REG_RED_OPS,
+                   REG_RED_RESULTS, REG_TABLE_FULL_CYCLES, REG_AXI_AW, REG_AXI_AR};
+      fpu_allowed_ops = 4'b0000;
+
+      progress("regs: reset values");
+      reg_expect(REG_VERSION, 32'h0001_0000, "VERSION");
+      reg_expect(REG_TILE, {24'h0, 4'(ty), 4'(tx)}, "TILE");
+      reg_expect(REG_CTRL, 32'h1, "CTRL");
+      reg_expect(REG_STATUS, 32'h0, "STATUS");
+      reg_expect(REG_BOUNDS, 32'h0000_0F0F, "MESH_BOUNDS");
+      foreach (counters[i]) reg_expect(counters[i], 32'h0, $sformatf("counter %03h", counters[i]));
+
+      progress("regs: read-only registers ignore writes, read-write registers hold their bits");
+      cfg_write(REG_VERSION, 32'hFFFF_FFFF, resp, ok);
+      reg_expect(REG_VERSION, 32'h0001_0000, "VERSION after a write");
+      cfg_write(REG_TILE, 32'hFFFF_FFFF, resp, ok);
+      reg_expect(REG_TILE, {24'h0, 4'(ty), 4'(tx)}, "TILE after a write");
+      reg_write(REG_CTRL, 32'hFFFF_FFFE);
+      reg_expect(REG_CTRL, 32'h0, "CTRL");
+      reg_write(REG_BOUNDS, 32'hFFFF_FFFF);
+      reg_expect(REG_BOUNDS, 32'h0000_0F0F, "MESH_BOUNDS all ones");
+      reg_write(REG_BOUNDS, 32'h0000_0A05);
+      reg_expect(REG_BOUNDS, 32'h0000_0A05, "MESH_BOUNDS");
+      reg_write(REG_BOUNDS, 32'h0000_0F0F);
+      foreach (counters[i]) begin
+        reg_write(counters[i], 32'hA500_0000 + i * 32'h0101_0101);
+        reg_expect(counters[i], 32'hA500_0000 + i * 32'h0101_0101, $sformatf("counter %03h", counters[i]));
+        reg_write(counters[i], 32'h0);
+      end
+
+      progress("regs: unmapped addresses answer SLVERR");
+      cfg_read(12'h014, value, resp, ok);
+      if (!ok || resp != RESP_SLVERR || value != 0) fail($sformatf("read of unmapped 014: data %08h resp %0d, expected 0 and SLVERR", value, resp));
+      cfg_read(12'h12C, value, resp, ok);
+      if (!ok || resp != RESP_SLVERR || value != 0) fail($sformatf("read of unmapped 12C: data %08h resp %0d, expected 0 and SLVERR", value, resp));
+      cfg_write(12'h800, 32'h1, resp, ok);
+      if (!ok || resp != RESP_SLVERR) fail($sformatf("write of unmapped 800: resp %0d, expected SLVERR", resp));
+
+      progress("regs: counters against known traffic");
+      foreach (counters[i]) reg_expect(counters[i], 32'h0, $sformatf("counter %03h while counting is off", counters[i]));
+      reg_write(REG_CTRL, 32'h1);
+      for (int d = 0; d < 4; d++) start_out[d] = link_flits_out[d];
+      start_local = local_flits();
+      start_aw = slv_aw_count;
+      start_ar = slv_ar_count;
+      void'(transit(PORT_W, PORT_E, 0, 5, 1));
+      void'(transit(PORT_W, PORT_E, 1, 5, 1));
+      void'(transit(PORT_E, PORT_W, 0, 4, 1));
+      void'(transit(PORT_S, PORT_N, 0, 7, 1));
+      void'(transit(PORT_N, PORT_S, 1, 6, 1));
+      void'(link_write_to_local(PORT_W, tx - 1, ty, 3, 4'd1, 1));
+      void'(master_read(tx, ty + 4, 1, 4'd2));
+      void'(master_write(tx, ty, 1, 4'd3, OP_UNICAST, 0, 0));
+      void'(link_multicast(PORT_W, OP_MCAST, tx - 2, ty, tx - 1, ty - 1, 3, 3, 3, 4'd4, 1));
+      wait_quiet(1000, "counter traffic");
+      job = make_reduction(OP_INT_ADD, tx, ty, tx - 1, ty, 2, 0, 3, 4'd5);
+      inject_reduction(job, 5'b11111);
+      wait_quiet(1000, "counter reduction");
+      wait_cycles(10);
+      reg_write(REG_CTRL, 32'h0);
+      for (int d = 0; d < 4; d++) begin
+        reg_read(REG_FLITS_N + 12'(4 * d), value);
+        if (value != 32'(link_flits_out[d] - start_out[d])) fail($sformatf("FLITS_%s reads %0d, the bench saw %0d flits leave", port_name(d), value, link_flits_out[d] - start_out[d]));
+      end
+      reg_read(REG_FLITS_L, value);
+      expected = local_flits() - start_local;
+      if (value != 32'(expected)) fail($sformatf("FLITS_L reads %0d, the bench counted %0d flits into the NI", value, expected));
+      reg_read(REG_MCAST_GRANTS, value);
+      if (value == 4) progress("regs: MCAST_GRANTS counts one per multicast flit");
+      else if (value == 1) progress("regs: MCAST_GRANTS counts one per multicast packet");
+      else fail($sformatf("MCAST_GRANTS reads %0d after one 4-flit multicast fork", value));
+      reg_expect(REG_RED_OPS, 32'd4, "RED_OPS after one two-flow 4-flit reduction");
+      reg_expect(REG_RED_RESULTS, 32'd4, "RED_RESULTS after one 4-flit reduction");
+      reg_expect(REG_TABLE_FULL_CYCLES, 32'd0, "TABLE_FULL_CYCLES");
+      reg_expect(REG_AXI_AW, 32'(slv_aw_count - start_aw), "AXI_AW");
+      reg_expect(REG_AXI_AR, 32'(slv_ar_count - start_ar), "AXI_AR");
+
+      progress("regs: counters hold while COUNT_EN is 0");
+      void'(transit(PORT_W, PORT_E, 0, 5, 1));
+      wait_quiet(500, "traffic while counting is off");
+      reg_read(REG_FLITS_E, value);
+      if (value != 32'(link_flits_out[PORT_E] - start_out[PORT_E] - 5)) fail($sformatf("FLITS_E counted while COUNT_EN was 0 (%0d)", value));
+
+      progress("regs: counter write colliding with increments");
+      begin
+        int history[$];
+        int accept_cycle;
+        int done_cycle;
+        int base_cycle;
+        int low;
+        int high;
+        reg_write(REG_FLITS_E, 32'h0);
+        reg_write(REG_CTRL, 32'h1);
+        for (int k = 0; k < 12; k++) void'(transit(PORT_W, PORT_E, 0, 33, 1));
+        wait_cycles(40);
+        base_cycle = cycle;
+        fork
+          begin
+            for (int c = 0; c < 500; c++) begin
+              history.push_back(link_flits_out[PORT_E]);
+              @(posedge clk_core);
+            end
+          end
+          begin
+            wait_cycles(60);
+            accept_cycle = cycle;
+            reg_write(REG_FLITS_E, 32'h4000_0000);
+            done_cycle = cycle;
+          end
+        join
+        wait_quiet(1000, "collision traffic");
+        reg_write(REG_CTRL, 32'h0);
+        reg_read(REG_FLITS_E, value);
+        low = 32'h4000_0000 + link_flits_out[PORT_E] - history[done_cycle - base_cycle];
+        high = 32'h4000_0000 + link_flits_out[PORT_E] - history[accept_cycle - base_cycle];
+        if (int'(value) < low || int'(value) > high) fail($sformatf("FLITS_E after a colliding write reads %08h, expected between %08h and %08h", value, low, high));
+        else progress($sformatf("regs: FLITS_E after the colliding write %08h within [%08h, %08h]", value, low, high));
+      end
+
+      progress("regs: MESH_BOUNDS clips multicast forks and the B count");
+      reg_write(REG_CTRL, 32'h1);
+      set_bounds(6, 6);
+      txn = master_write(0, 0, 20, 4'd6, OP_MCAST, 15, 15);
+      void'(link_multicast(PORT_W, OP_MCAST, 1, ty, 0, 0, 15, 15, 6, 4'd7, 1));
+      wait_quiet(2000, "clipped multicast");
+      reg_read(REG_STATUS, value);
+      if (value[1] != 0) fail("STATUS bit 1 set in the base revision after a mask beyond MESH_BOUNDS");
+
+      progress("regs: MESH_BOUNDS clips the expected inputs of a reduction");
+      set_bounds(5, 5);
+      job = make_reduction(OP_INT_MAX, tx, ty, 0, 0, 15, 15, 4, 4'd8);
+      if (job.expect_set != 5'b11100) note($sformatf("clipped reduction expects %05b", job.expect_set));
+      inject_reduction(job, 5'b11111);
+      void'(link_multicast(PORT_W, OP_MCAST, 1, ty, 0, 0, 15, 15, 2, 4'd9, 1));
+      wait_quiet(2000, "clipped reduction");
+      set_bounds(15, 15);
+
+      progress("regs: NI_ERR from a reserved op, write 1 to clear");
+      txn = master_write(tx + 1, ty, 0, 4'd1, 4'd15, 0, 0);
+      wait_quiet(500, "reserved op");
+      reg_read(REG_STATUS, value);
+      if (value[2] != 1) fail($sformatf("STATUS %08h: NI_ERR not set after a reserved AWUSER op", value));
+      reg_write(REG_STATUS, 32'h0);
+      reg_read(REG_STATUS, value);
+      if (value[2] != 1) fail("STATUS NI_ERR cleared by writing 0");
+      reg_write(REG_STATUS, 32'h4);
+      reg_read(REG_STATUS, value);
+      if (value[2] != 0) fail("STATUS NI_ERR not cleared by writing 1");
+
+      progress("regs: TABLE_FULL from reductions past the table bound, one input held");
+      table_past_bound_held();
+    endtask
+
+    // three 32-flit reductions on W while E is held: 96 open flit positions
+    static task table_past_bound_held();
+      reduction_job jobs[$];
+      logic [31:0] value;
+      logic [3:0] ops[3];
+      ops = '{OP_INT_ADD, OP_INT_MAX, OP_INT_MIN};
+      link_hold[PORT_E] = 1;
+      for (int k = 0; k < 3; k++) begin
+        reduction_job job;
+        job = make_reduction(ops[k], tx, ty, tx - 1, ty, 2, 0, COLLECTIVE_BEATS, 4'(k));
+        inject_reduction(job, 5'b11111);
+        jobs.push_back(job);
+      end
+      wait_cycles(400);
+      reg_read(REG_STATUS, value);
+      if (value[0] != 1) fail($sformatf("STATUS %08h: TABLE_FULL not set with 96 flit positions open", value));
+      reg_read(REG_TABLE_FULL_CYCLES, value);
+      if (value == 0) fail("TABLE_FULL_CYCLES is 0 while a contribution waited for the table");
+      link_hold[PORT_E] = 0;
+      wait_quiet(3000, "reductions past the bound, same order");
+      reg_read(REG_STATUS, value);
+      if (value[0] != 1) fail("STATUS TABLE_FULL not sticky");
+      reg_write(REG_STATUS, 32'h1);
+      reg_read(REG_STATUS, value);
+      if (value[0] != 0) fail("STATUS TABLE_FULL not cleared by writing 1");
+    endtask
+
+    // ------------------------------------------------------------------
+    // reductions in opposite orders (design review finding 2)
+    // ------------------------------------------------------------------
+
+    static task test_table();
+      reduction_job jobs[$];
+      logic [31:0] value;
+      logic [3:0] ops[3];
+      link_packet packet;
+      logic [31:0] strb[$];
+      int waited;
+      bit all_done;
+      ops = '{OP_INT_ADD, OP_INT_MAX, OP_INT_MIN};
+      fpu_allowed_ops = 4'b0000;
+
+      progress("table: two 32-flit reductions in opposite orders on W and E, at the bound");
+      for (int k = 0; k < 2; k++) jobs.push_back(make_reduction(ops[k], tx, ty, tx - 1, ty, 2, 0, COLLECTIVE_BEATS, 4'(k)));
+      for (int k = 0; k < 2; k++) begin
+        packet = ni_packet(jobs[k].side, jobs[k].addr, COLLECTIVE_BEATS - 1, jobs[k].id, jobs[k].contribution[PORT_W], strb, 0, 1);
+        send_packet(PORT_W, packet);
+        packet = ni_packet(jobs[1-k].side, jobs[1-k].addr, COLLECTIVE_BEATS - 1, jobs[1-k].id, jobs[1-k].contribution[PORT_E], strb, 0, 1);
+        send_packet(PORT_E, packet);
+      end
+      wait_quiet(3000, "opposite orders within the bound");
+      reg_read(REG_STATUS, value);
+      if (value[0] != 0) fail($sformatf("STATUS %08h: TABLE_FULL set with 64 flit positions open (within the bound)", value));
+
+      progress("table: three 32-flit reductions in opposite orders, past the bound");
+      jobs.delete();
+      for (int k = 0; k < 3; k++) jobs.push_back(make_reduction(ops[k], tx, ty, tx - 1, ty, 2, 0, COLLECTIVE_BEATS, 4'(k)));
+      for (int k = 0; k < 3; k++) begin
+        packet = ni_packet(jobs[k].side, jobs[k].addr, COLLECTIVE_BEATS - 1, jobs[k].id, jobs[k].contribution[PORT_W], strb, 0, 1);
+        send_packet(PORT_W, packet);
+        packet = ni_packet(jobs[2-k].side, jobs[2-k].addr, COLLECTIVE_BEATS - 1, jobs[2-k].id, jobs[2-k].contribution[PORT_E], strb, 0, 1);
+        send_packet(PORT_E, packet);
+      end
+      waited = 0;
+      all_done = 0;
+      while (!all_done && waited < 1500) begin
+        @(negedge clk_core);
+        waited++;
+        all_done = reduction_done(jobs[0]) && reduction_done(jobs[1]) && reduction_done(jobs[2]);
+      end
+      reg_read(REG_STATUS, value);
+      if (value[0] != 1) fail($sformatf("STATUS %08h: TABLE_FULL not set with 96 flit positions open", value));
+      reg_read(REG_TABLE_FULL_CYCLES, value);
+      if (value == 0) fail("TABLE_FULL_CYCLES is 0 past the table bound");
+      if (all_done) begin
+        progress("table: past the bound the reductions still completed");
+        wait_quiet(1000, "past the bound");
+      end else begin
+        progress("table: past the bound the reductions stalled (the deadlock the bound exists for); core reset to recover");
+        core_reset(10);
+        wait_cycles(20);
+        reg_expect(REG_STATUS, 32'h0, "STATUS after core reset");
+      end
+
+      progress("table: the table works again, opposite orders within the bound");
+      jobs.delete();
+      for (int k = 0; k < 2; k++) jobs.push_back(make_reduction(ops[k], tx, ty, tx - 1, ty, 2, 0, COLLECTIVE_BEATS, 4'(k)));
+      for (int k = 0; k < 2; k++) begin
+        packet = ni_packet(jobs[k].side, jobs[k].addr, COLLECTIVE_BEATS - 1, jobs[k].id, jobs[k].contribution[PORT_W], strb, 0, 1);
+        send_packet(PORT_W, packet);
+        packet = ni_packet(jobs[1-k].side, jobs[1-k].addr, COLLECTIVE_BEATS - 1, jobs[1-k].id, jobs[1-k].contribution[PORT_E], strb, 0, 1);
+        send_packet(PORT_E, packet);
+      end
+      wait_quiet(3000, "opposite orders after recovery");
+      reg_write(REG_STATUS, 32'h1);
+
+      progress("table: TABLE_FULL with one input held, same order");
+      table_past_bound_held();
+    endtask
+
+    // ------------------------------------------------------------------
+    // random traffic with back-pressure
+    // ------------------------------------------------------------------
+
+    static task random_link_multicast();
+      int in_port;
+      int tries;
+      in_port = $urandom_range(3);
+      for (tries = 0; tries < 20; tries++) begin
+        int dst_x;
+        int dst_y;
+        int mask_x;
+        int mask_y;
+        logic [15:0] xs;
+        logic [15:0] ys;
+        bit legal;
+        dst_x = $urandom_range(15);
+        dst_y = $urandom_range(15);
+        mask_x = $urandom_range(15);
+        mask_y = $urandom_range(15);
+        xs = match_set(4'(dst_x), 4'(mask_x), bound_x);
+        ys = match_set(4'(dst_y), 4'(mask_y), bound_y);
+        case (in_port)
+          PORT_W: legal = xs[tx] || any_above(xs, tx);
+          PORT_E: legal = xs[tx] || any_below(xs, tx);
+          PORT_N: legal = xs[tx] && (ys[ty] || any_below(ys, ty));
+          default: legal = xs[tx] && (ys[ty] || any_above(ys, ty));
+        endcase
+        if (legal && ys != 0) begin
+          int sx;
+          int sy;
+          int dx;
+          int dy;
+          pick_route(in_port, PORT_L, sx, sy, dx, dy);
+          void'(link_multicast(in_port, $urandom_range(3) == 0 ? OP_RELEASE : OP_MCAST, sx, sy, dst_x, dst_y, mask_x, mask_y,
+                               $urandom_range(COLLECTIVE_BEATS, 1), 4'($urandom_range(15)), 1));
+          break;
+        end
+      end
+    endtask
+
+    static task random_reduction(inout reduction_job current);
+      logic [3:0] ops[$];
+      ops = '{OP_INT_ADD, OP_INT_MIN, OP_INT_MAX, OP_INT_AND, OP_INT_OR, OP_FP32_ADD, OP_FP32_MAX, OP_BF16_ADD, OP_BF16_MAX, OP_BARRIER};
+      for (int tries = 0; tries < 20; tries++) begin
+        int root_x;
+        int root_y;
+        int mask_x;
+        int mask_y;
+        reduction_job job;
+        logic [31:0] side;
+        logic [3:0] op;
+        root_x = $urandom_range(int'(bound_x));
+        root_y = $urandom_range(int'(bound_y));
+        mask_x = $urandom_range(15);
+        mask_y = $urandom_range(15);
+        op = ops[$urandom_range(ops.size() - 1)];
+        side = head_side(KIND_WRITE, op, 4'(mask_y), 4'(mask_x), 4'($urandom_range(15) & ~mask_y), 4'($urandom_range(15) & ~mask_x), 4'(root_y), 4'(root_x));
+        if (reduce_expect(tx, ty, side, bound_x, bound_y) != 0) begin
+          job = make_reduction(op, root_x, root_y, int'(side_src_x(side)), int'(side_src_y(side)), mask_x, mask_y,
+                               $urandom_range(COLLECTIVE_BEATS, 1), 4'($urandom_range(15)));
+          inject_reduction(job, 5'b11111);
+          current = job;
+          break;
+        end
+      end
+    endtask
+
+    static task test_random();
+      reduction_job current;
+      int ports[$];
+      progress($sformatf("random: seed %0d, mixed traffic with back-pressure on every port", seed));
+      for (int d = 0; d < 4; d++) begin
+        drain_pct[d] = $urandom_range(100, 55);
+        link_gap_pct[d] = $urandom_range(30);
+        if ($value$plusargs("drain_pct=%d", drain_pct[d])) link_gap_pct[d] = 0;
+      end
+      response_jitter = 40;
+      master_gap_pct = $urandom_range(25);
+      master_bready_pct = $urandom_range(100, 60);
+      master_rready_pct = $urandom_range(100, 60);
+      slave_aw_ready_pct = $urandom_range(100, 50);
+      slave_w_ready_pct = $urandom_range(100, 50);
+      slave_ar_ready_pct = $urandom_range(100, 50);
+      slave_b_delay = $urandom_range(20);
+      slave_r_delay = $urandom_range(20);
+      slave_r_gap_pct = $urandom_range(30);
+      fpu_allowed_ops = 4'hF;
+      if ($urandom_range(1) != 0) set_bounds($urandom_range(15, 9), $urandom_range(15, 9));
+      current = null;
+      for (int c = 0; c < random_cycles; c++) begin
+        int choice;
+        @(negedge clk_core);
+        choice = $urandom_range(99);
+        if (choice < 12) begin
+          int in_port;
+          int out_port;
+          in_port = $urandom_range(3);
+          if (queued_flits(in_port) < 60) begin
+            case (in_port)
+              PORT_N: out_port = PORT_S;
+              PORT_S: out_port = PORT_N;
+              PORT_E: out_port = $urandom_range(2) == 0 ? PORT_W : ($urandom_range(1) != 0 ? PORT_N : PORT_S);
+              default: out_port = $urandom_range(2) == 0 ? PORT_E : ($urandom_range(1) != 0 ? PORT_N : PORT_S);
+            endcase
+            void'(transit(in_port, out_port, $urandom_range(1), $urandom_range(20, 1), 1));
+          end
+        end else if (choice < 14) begin
+          int in_port;
+          int sx;
+          int sy;
+          int dx;
+          int dy;
+          in_port = $urandom_range(3);
+          pick_route(in_port, PORT_L, sx, sy, dx, dy);
+          if ($urandom_range(1) != 0) void'(link_write_to_local(in_port, sx, sy, $urandom_range(20), 4'($urandom_range(15)), 1));
+          else void'(link_read_to_local(in_port, sx, sy, $urandom_range(20), 4'($urandom_range(15))));
+        end else if (choice < 17) begin
+          if (aw_queue.size() < 4) begin
+            if ($urandom_range(1) != 0) void'(master_write($urandom_range(15), $urandom_range(15), $urandom_range(20), 4'($urandom_range(15)), OP_UNICAST, 0, 0));
+            else void'(master_read($urandom_range(15), $urandom_range(15), $urandom_range(20), 4'($urandom_range(15))));
+          end
+        end else if (choice < 18) begin
+          random_link_multicast();
+        end else if (choice == 18) begin
+          if (aw_queue.size() < 2) begin
+            int dst_x;
+            int dst_y;
+            int mask_x;
+            int mask_y;
+            dst_x = $urandom_range(15);
+            dst_y = $urandom_range(15);
+            mask_x = $urandom_range(15);
+            mask_y = $urandom_range(15);
+
+            // skip masks that match no tile inside MESH_BOUNDS, their outcome is not specified
+            if (match_set(4'(dst_x), 4'(mask_x), bound_x) != 0 && match_set(4'(dst_y), 4'(mask_y), bound_y) != 0) begin
+              void'(master_write(dst_x, dst_y, $urandom_range(70), 4'($urandom_range(15)), OP_MCAST, mask_x, mask_y));
+            end
+          end
+        end else if (choice < 21) begin
+          if (current == null || reduction_done(current)) random_reduction(current);
+        end
+      end
+      wait_quiet(12000, "random traffic");
+    endtask
+
+    // ------------------------------------------------------------------
+    // dispatch
+    // ------------------------------------------------------------------
+
+    static task run_test(input string name);
+      case (name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "reduce": test_reduce();
+        "mixed": test_mixed();
+        "mcast": test_mcast();
+        "axi": test_axi();
+        "reset_core": test_reset_core();
+        "reset_cfg": test_reset_cfg();
+        "regs": test_regs();
+        "table": test_table();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
