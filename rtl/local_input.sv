@@ -25,22 +25,28 @@ module local_input
   input  flit_t            res_flit,
   output logic             res_ready,
 
-  // offer, registered
-  output logic             off_valid,
-  output logic             off_vc,
-  output logic             off_head,
-  output logic             off_last,
-  output logic [4:0]       off_route,
-  output logic             off_reduce,
-  output logic [HDR_W-1:0] off_header,
-  output logic [4:0]       off_index,
-  output logic [4:0]       off_expect,
-  output logic             off_mcast,
-  input  logic             gnt,
+  // crossbar lane offer, registered
+  output logic             xbar_off_valid,
+  output logic             xbar_off_vc,
+  output logic             xbar_off_head,
+  output logic             xbar_off_last,
+  output logic [4:0]       xbar_off_route,
+  output logic             xbar_off_mcast,
+  input  logic             xbar_gnt,
 
-  // read data, two cycles after the grant
-  output logic             rd_valid,
-  output flit_t            rd_flit
+  // pick lane offer, registered
+  output logic             pick_off_valid,
+  output logic             pick_off_last,
+  output logic [HDR_W-1:0] pick_off_header,
+  output logic [4:0]       pick_off_index,
+  output logic [4:0]       pick_off_expect,
+  input  logic             pick_gnt,
+
+  // read data, two cycles after each lane's grant
+  output logic             xbar_rd_valid,
+  output flit_t            xbar_rd_flit,
+  output logic             pick_rd_valid,
+  output flit_t            pick_rd_flit
 );
 
   localparam int SOURCES = 3;
@@ -66,6 +72,20 @@ module local_input
     logic [HDR_W-1:0] header;
     logic [4:0]       index;
   } offer_t;
+
+  typedef struct packed {
+    logic       head;
+    logic       last;
+    logic [4:0] route;
+    logic       mcast;
+  } switch_offer_t;
+
+  typedef struct packed {
+    logic               valid;
+    logic [SOURCES-1:0] from;
+    logic               busy;
+    logic               owner;
+  } steer_t;
 
   // build the offer of a flit, bodies taking the packet state of the previous flit
   function automatic offer_t resolve(input logic last, input logic [HDR_W-1:0] header, input tag_t tag, input offer_t previous);
@@ -96,84 +116,154 @@ module local_input
     return tag;
   endfunction
 
+  // The allocator needs only the switching fields of an offer.
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic switch_offer_t switch_fields(input offer_t offer);
+    switch_offer_t result;
+    result.head = offer.head;
+    result.last = offer.last;
+    result.route = offer.route;
+    result.mcast = offer.mcast;
+    return result;
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Choose the crossbar lane's source. VC0 stays with one source from the offer of a head to
+  // the grant of its last flit, because the allocator keys its output-VC locks by input and
+  // would pass another packet's head as a body of the locked one.
+  function automatic steer_t steer(input logic [SOURCES-1:0] valid, input logic request_reduce, input logic busy,
+                                   input logic owner, input logic turn, input logic vc);
+    steer_t result;
+    logic request_ready;
+    logic result_ready;
+    logic vc0_source;
+    logic vc0_valid;
+    logic vc1_valid;
+    logic choose_vc;
+    request_ready = valid[REQUEST] && !request_reduce;
+    result_ready = valid[RESULT];
+    if (busy) begin
+      vc0_source = owner;
+    end else if (request_ready && result_ready) begin
+      vc0_source = turn;
+    end else begin
+      vc0_source = result_ready;
+    end
+    vc0_valid = vc0_source ? result_ready : request_ready;
+    vc1_valid = valid[RESPONSE];
+    choose_vc = (vc0_valid && vc1_valid) ? !vc : vc1_valid;
+    result.valid = choose_vc ? vc1_valid : vc0_valid;
+    result.from[REQUEST] = !choose_vc && !vc0_source && vc0_valid;
+    result.from[RESULT] = !choose_vc && vc0_source && vc0_valid;
+    result.from[RESPONSE] = choose_vc && vc1_valid;
+    result.busy = busy || (!choose_vc && vc0_valid);
+    result.owner = vc0_source;
+    return result;
+  endfunction
+
   // sources
-  logic  [SIDE_W-1:0]      source_side [SOURCES];
+  flit_t                   arriving [SOURCES];
+  logic  [SOURCES-1:0]     arriving_valid;
+  logic  [SOURCES-1:0]     arriving_last;
+  logic  [SIDE_W-1:0]      arriving_side [SOURCES];
   logic  [SOURCES-1:0]     source_ready;
   logic  [SOURCES-1:0]     source_ready_next;
   logic  [4:0]             source_route [SOURCES];
   logic  [SOURCES-1:0]     source_reduce;
   logic  [4:0]             source_expected [SOURCES];
-  logic                    intake_source;
-  logic                    intake_source_next;
-  logic                    current_valid;
-  logic                    other_valid;
+  tag_t                    arriving_tag [SOURCES];
+  logic  [SOURCES-1:0]     in_packet;
+  logic  [SOURCES-1:0]     in_packet_next;
 
-  // two-entry buffer per VC, VC0 taking requests and results a packet at a time
-  flit_t                   arriving [2];
-  logic  [1:0]             arriving_last;
-  tag_t                    arriving_tag [2];
-  logic  [1:0]             in_packet;
-  logic  [1:0]             in_packet_next;
-  logic  [1:0]             push;
-  logic  [1:0]             pop;
-  flit_t                   entry_flit [2][2];
-  tag_t                    entry_tag [2][2];
-  logic                    entry_clk [2][2];
-  logic  [1:0][1:0]        count;
-  logic  [1:0][1:0]        count_stay;
-  logic  [1:0][1:0]        count_pop;
-  logic  [1:0]             space;
-  logic  [1:0]             read_pointer;
-  logic  [1:0]             write_pointer;
+  // two-entry buffer per source
+  logic  [SOURCES-1:0]     push;
+  logic  [SOURCES-1:0]     pop;
+  flit_t                   entry_flit [SOURCES][2];
+  tag_t                    entry_tag [SOURCES][2];
+  logic                    entry_clk [SOURCES][2];
+  logic  [SOURCES-1:0][1:0] count;
+  logic  [SOURCES-1:0][1:0] count_stay;
+  logic  [SOURCES-1:0][1:0] count_pop;
+  logic  [SOURCES-1:0]     space;
+  logic  [SOURCES-1:0]     read_pointer;
+  logic  [SOURCES-1:0]     write_pointer;
 
-  // candidates for the offer registers
-  logic  [1:0]             hold_valid;
-  logic  [1:0]             hold_last;
-  logic  [HDR_W-1:0]       hold_header [2];
-  tag_t                    hold_tag [2];
-  logic  [1:0]             next_valid;
-  logic  [1:0]             next_last;
-  logic  [HDR_W-1:0]       next_header [2];
-  tag_t                    next_tag [2];
+  // candidates for the front registers
+  logic  [SOURCES-1:0]     hold_valid;
+  logic  [SOURCES-1:0]     hold_last;
+  logic  [HDR_W-1:0]       hold_header [SOURCES];
+  tag_t                    hold_tag [SOURCES];
+  logic  [SOURCES-1:0]     next_valid;
+  logic  [SOURCES-1:0]     next_last;
+  logic  [HDR_W-1:0]       next_header [SOURCES];
+  tag_t                    next_tag [SOURCES];
 
-  // offer registers per VC
-  offer_t [1:0]            front;
-  logic   [1:0]            front_valid;
-  offer_t [1:0]            stay_front;
-  logic   [1:0]            stay_valid;
-  logic                    stay_vc;
-  offer_t [1:0]            pop_front;
-  logic   [1:0]            pop_valid;
-  logic   [1:0]            grant_valid_next;
-  logic                    grant_vc;
-  offer_t                  offer;
-  offer_t                  grant_offer;
-  logic                    grant_offer_valid;
-  offer_t                  stay_offer;
-  logic                    stay_offer_valid;
-  logic                    offer_vc;
+  // front register per source, the offer state of its oldest flit
+  offer_t [SOURCES-1:0]    front;
+  logic   [SOURCES-1:0]    front_valid;
+  offer_t [SOURCES-1:0]    stay_front;
+  logic   [SOURCES-1:0]    stay_valid;
+  offer_t [SOURCES-1:0]    pop_front;
+  logic   [SOURCES-1:0]    pop_valid;
+  offer_t [SOURCES-1:0]    front_next;
+  logic   [SOURCES-1:0]    front_valid_next;
 
-  // grant pipeline
-  logic                    grant_buffer;
-  logic                    grant_entry;
-  logic                    grant_valid;
-  logic                    read_clk;
+  // crossbar lane state
+  logic   [SOURCES-1:0]    xbar_from;
+  logic                    vc0_busy;
+  logic                    vc0_owner;
+  logic                    vc0_turn;
+  logic                    closing;
+  logic   [SOURCES-1:0]    outcome_pop [4];
+  logic   [SOURCES-1:0]    outcome_valid [4];
+  logic                    outcome_reduce [4];
+  steer_t                  outcome [4];
+  steer_t                  steer_next;
+  switch_offer_t [SOURCES-1:0] switch_next;
+  switch_offer_t           xbar_offer;
+  switch_offer_t           xbar_offer_next;
 
-  assign source_side[REQUEST] = ni_req_flit.side;
-  assign source_side[RESULT] = res_flit.side;
-  assign source_side[RESPONSE] = ni_rsp_flit.side;
+  // read pipelines
+  logic                    xbar_grant_valid;
+  logic   [SOURCES-1:0]    xbar_grant_source;
+  logic                    xbar_grant_entry;
+  logic                    xbar_read_clk;
+  flit_t                   xbar_read_flit;
+  logic                    pick_grant_valid;
+  logic                    pick_grant_entry;
+  logic                    pick_read_clk;
+
+  assign arriving[REQUEST] = ni_req_flit;
+  assign arriving[RESULT] = res_flit;
+  assign arriving[RESPONSE] = ni_rsp_flit;
+  assign arriving_last[REQUEST] = ni_req_flit.last;
+  assign arriving_last[RESULT] = res_flit.last;
+  assign arriving_last[RESPONSE] = ni_rsp_flit.last;
+  assign arriving_side[REQUEST] = ni_req_flit.side;
+  assign arriving_side[RESULT] = res_flit.side;
+  assign arriving_side[RESPONSE] = ni_rsp_flit.side;
+  assign arriving_valid[REQUEST] = ni_req_valid;
+  assign arriving_valid[RESULT] = res_valid;
+  assign arriving_valid[RESPONSE] = ni_rsp_valid;
   assign ni_req_ready = source_ready[REQUEST];
   assign res_ready = source_ready[RESULT];
   assign ni_rsp_ready = source_ready[RESPONSE];
+  assign push = arriving_valid & source_ready;
 
-  // route each source's head flits on arrival
   for (genvar source = 0; source < SOURCES; source++) begin : g_source
     localparam logic FROM_RESULT = source == RESULT;
 
+    // Only the last bit and the header of these two feed the front.
+    // verilator lint_off UNUSEDSIGNAL
+    flit_t hold;
+    flit_t next;
+    // verilator lint_on UNUSEDSIGNAL
+
+    // route head flits on arrival
     route_compute #(
       .PORT(PORT_L)
     ) u_route (
-      .side       (source_side[source]),
+      .side       (arriving_side[source]),
       .from_result(FROM_RESULT),
       .tile_x     (tile_x),
       .tile_y     (tile_y),
@@ -183,31 +273,8 @@ module local_input
       .reduce     (source_reduce[source]),
       .expected   (source_expected[source])
     );
-  end
 
-  // VC0 intake switches source only at packet boundaries, preferring the other source
-  assign push[0] = (ni_req_valid && source_ready[REQUEST]) || (res_valid && source_ready[RESULT]);
-  assign push[1] = ni_rsp_valid && source_ready[RESPONSE];
-  assign arriving[0] = intake_source ? res_flit : ni_req_flit;
-  assign arriving[1] = ni_rsp_flit;
-  assign arriving_last[0] = intake_source ? res_flit.last : ni_req_flit.last;
-  assign arriving_last[1] = ni_rsp_flit.last;
-
-  always_comb begin
-    if (intake_source) begin
-      arriving_tag[0] = make_tag(!in_packet[0], source_route[RESULT], source_reduce[RESULT], source_expected[RESULT]);
-    end else begin
-      arriving_tag[0] = make_tag(!in_packet[0], source_route[REQUEST], source_reduce[REQUEST], source_expected[REQUEST]);
-    end
-    arriving_tag[1] = make_tag(!in_packet[1], source_route[RESPONSE], source_reduce[RESPONSE], source_expected[RESPONSE]);
-  end
-
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
-    // Only the last bit and the header of these two feed the offer.
-    // verilator lint_off UNUSEDSIGNAL
-    flit_t hold;
-    flit_t next;
-    // verilator lint_on UNUSEDSIGNAL
+    assign arriving_tag[source] = make_tag(!in_packet[source], source_route[source], source_reduce[source], source_expected[source]);
 
     // buffer entries on gated clocks
     for (genvar k = 0; k < 2; k++) begin : g_entry
@@ -216,64 +283,49 @@ module local_input
 
       clock_gate u_cg_entry (
         .clk    (clk),
-        .en     (push[buffer] && write_pointer[buffer] == 1'(k)),
+        .en     (push[source] && write_pointer[source] == 1'(k)),
         .test_en(scan_en),
-        .gclk   (entry_clk[buffer][k])
+        .gclk   (entry_clk[source][k])
       );
 
-      always_ff @(posedge entry_clk[buffer][k]) begin
-        stored_flit <= arriving[buffer];
-        stored_tag <= arriving_tag[buffer];
+      always_ff @(posedge entry_clk[source][k]) begin
+        stored_flit <= arriving[source];
+        stored_tag <= arriving_tag[source];
       end
 
-      assign entry_flit[buffer][k] = stored_flit;
-      assign entry_tag[buffer][k] = stored_tag;
+      assign entry_flit[source][k] = stored_flit;
+      assign entry_tag[source][k] = stored_tag;
     end
 
     // buffer head and the entry behind it, or the arriving flit
-    assign hold = (count[buffer] != 2'd0) ? entry_flit[buffer][read_pointer[buffer]] : arriving[buffer];
-    assign next = (count[buffer] == 2'd2) ? entry_flit[buffer][!read_pointer[buffer]] : arriving[buffer];
-    assign hold_valid[buffer] = count[buffer] != 2'd0 || push[buffer];
-    assign hold_last[buffer] = hold.last;
-    assign hold_header[buffer] = hold.side[HDR_W-1:0];
-    assign hold_tag[buffer] = (count[buffer] != 2'd0) ? entry_tag[buffer][read_pointer[buffer]] : arriving_tag[buffer];
-    assign next_valid[buffer] = count[buffer] == 2'd2 || push[buffer];
-    assign next_last[buffer] = next.last;
-    assign next_header[buffer] = next.side[HDR_W-1:0];
-    assign next_tag[buffer] = (count[buffer] == 2'd2) ? entry_tag[buffer][!read_pointer[buffer]] : arriving_tag[buffer];
+    assign hold = (count[source] != 2'd0) ? entry_flit[source][read_pointer[source]] : arriving[source];
+    assign next = (count[source] == 2'd2) ? entry_flit[source][!read_pointer[source]] : arriving[source];
+    assign hold_valid[source] = count[source] != 2'd0 || push[source];
+    assign hold_last[source] = hold.last;
+    assign hold_header[source] = hold.side[HDR_W-1:0];
+    assign hold_tag[source] = (count[source] != 2'd0) ? entry_tag[source][read_pointer[source]] : arriving_tag[source];
+    assign next_valid[source] = count[source] == 2'd2 || push[source];
+    assign next_last[source] = next.last;
+    assign next_header[source] = next.side[HDR_W-1:0];
+    assign next_tag[source] = (count[source] == 2'd2) ? entry_tag[source][!read_pointer[source]] : arriving_tag[source];
   end
 
-  // The grant arrives late in the cycle, so every next state is prepared for both outcomes
-  // and the grant only picks one of them.
-  assign pop[0] = gnt && !offer_vc;
-  assign pop[1] = gnt && offer_vc;
+  // The grants arrive late in the cycle, so every next state is prepared for each outcome
+  // and the grants only pick one of them. The request front sits in one lane at a time, so
+  // the two grants never pop the same buffer.
+  assign pop[REQUEST] = pick_gnt || (xbar_gnt && xbar_from[REQUEST]);
+  assign pop[RESULT] = xbar_gnt && xbar_from[RESULT];
+  assign pop[RESPONSE] = xbar_gnt && xbar_from[RESPONSE];
 
-  // fill level, packet state and intake source
+  // fill level and packet state
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      count_stay[b] = count[b] + 2'(push[b]);
-      count_pop[b] = count_stay[b] - 2'd1;
-      in_packet_next[b] = push[b] ? !arriving_last[b] : in_packet[b];
+    for (int s = 0; s < SOURCES; s++) begin
+      count_stay[s] = count[s] + 2'(push[s]);
+      count_pop[s] = count_stay[s] - 2'd1;
+      in_packet_next[s] = push[s] ? !arriving_last[s] : in_packet[s];
+      space[s] = pop[s] || count_stay[s] != 2'd2;
     end
-    // hand over after a packet, or when the current source is idle at a boundary
-    current_valid = intake_source ? res_valid : ni_req_valid;
-    other_valid = intake_source ? ni_req_valid : res_valid;
-    intake_source_next = intake_source;
-    if (other_valid && push[0] && arriving_last[0]) begin
-      intake_source_next = !intake_source;
-    end else if (other_valid && !current_valid && !in_packet[0]) begin
-      intake_source_next = !intake_source;
-    end
-  end
-
-  // registered ready, open unless the buffer stays full
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      space[b] = pop[b] || count_stay[b] != 2'd2;
-    end
-    source_ready_next[REQUEST] = !intake_source_next && space[0];
-    source_ready_next[RESULT] = intake_source_next && space[0];
-    source_ready_next[RESPONSE] = space[1];
+    source_ready_next = space;
   end
 
   always_ff @(posedge clk) begin
@@ -282,121 +334,175 @@ module local_input
       read_pointer <= '0;
       write_pointer <= '0;
       in_packet <= '0;
-      intake_source <= 1'b0;
       source_ready <= '0;
     end else begin
       read_pointer <= read_pointer ^ pop;
       write_pointer <= write_pointer ^ push;
       in_packet <= in_packet_next;
-      intake_source <= intake_source_next;
       source_ready <= source_ready_next;
-      for (int b = 0; b < 2; b++) begin
-        count[b] <= pop[b] ? count_pop[b] : count_stay[b];
+      for (int s = 0; s < SOURCES; s++) begin
+        count[s] <= pop[s] ? count_pop[s] : count_stay[s];
       end
     end
   end
 
-  // offer candidates per VC for both outcomes
+  // front candidates per source for both outcomes
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      stay_valid[v] = front_valid[v];
-      stay_front[v] = front[v];
-      if (!front_valid[v] && hold_valid[v]) begin
-        stay_valid[v] = 1'b1;
-        stay_front[v] = resolve(hold_last[v], hold_header[v], hold_tag[v], front[v]);
+    for (int s = 0; s < SOURCES; s++) begin
+      stay_valid[s] = front_valid[s];
+      stay_front[s] = front[s];
+      if (!front_valid[s] && hold_valid[s]) begin
+        stay_valid[s] = 1'b1;
+        stay_front[s] = resolve(hold_last[s], hold_header[s], hold_tag[s], front[s]);
       end
 
-      pop_valid[v] = next_valid[v];
-      pop_front[v] = front[v];
-      if (next_valid[v]) begin
-        pop_front[v] = resolve(next_last[v], next_header[v], next_tag[v], front[v]);
+      pop_valid[s] = next_valid[s];
+      pop_front[s] = front[s];
+      if (next_valid[s]) begin
+        pop_front[s] = resolve(next_last[s], next_header[s], next_tag[s], front[s]);
       end
+
+      front_valid_next[s] = pop[s] ? pop_valid[s] : stay_valid[s];
+      front_next[s] = pop[s] ? pop_front[s] : stay_front[s];
     end
   end
 
-  // alternate VCs when both have a flit
-  always_comb begin
-    grant_valid_next[0] = offer_vc ? stay_valid[0] : pop_valid[0];
-    grant_valid_next[1] = offer_vc ? pop_valid[1] : stay_valid[1];
-    stay_vc = (stay_valid[0] && stay_valid[1]) ? !offer_vc : stay_valid[1];
-    grant_vc = (grant_valid_next[0] && grant_valid_next[1]) ? !offer_vc : grant_valid_next[1];
-  end
-
-  // Keep the packet state of a VC while it waits for its next flit, because bodies take it over.
+  // Keep the packet state of a source while it waits for its next flit, because bodies take it over.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       front <= '0;
       front_valid <= '0;
-      offer_vc <= 1'b0;
     end else begin
-      for (int v = 0; v < 2; v++) begin
-        front_valid[v] <= pop[v] ? pop_valid[v] : stay_valid[v];
-        front[v] <= pop[v] ? pop_front[v] : stay_front[v];
-      end
-      offer_vc <= gnt ? grant_vc : stay_vc;
+      front <= front_next;
+      front_valid <= front_valid_next;
     end
   end
 
-  // offer registers, loaded with the VC chosen for the next cycle
+  // steer the crossbar lane for each outcome of the two grants, bit 0 the pick grant
+  assign closing = xbar_gnt && !xbar_off_vc && xbar_off_last;
+
   always_comb begin
-    if (grant_vc) begin
-      grant_offer = offer_vc ? pop_front[1] : stay_front[1];
-    end else begin
-      grant_offer = offer_vc ? stay_front[0] : pop_front[0];
+    for (int c = 0; c < 4; c++) begin
+      outcome_pop[c][REQUEST] = c[0] || (c[1] && xbar_from[REQUEST]);
+      outcome_pop[c][RESULT] = c[1] && xbar_from[RESULT];
+      outcome_pop[c][RESPONSE] = c[1] && xbar_from[RESPONSE];
+      for (int s = 0; s < SOURCES; s++) begin
+        outcome_valid[c][s] = outcome_pop[c][s] ? pop_valid[s] : stay_valid[s];
+      end
+      outcome_reduce[c] = outcome_pop[c][REQUEST] ? pop_front[REQUEST].reduce : stay_front[REQUEST].reduce;
+      if (c[1] && !xbar_off_vc && xbar_off_last) begin
+        outcome[c] = steer(outcome_valid[c], outcome_reduce[c], 1'b0, vc0_owner, !vc0_owner, xbar_off_vc);
+      end else begin
+        outcome[c] = steer(outcome_valid[c], outcome_reduce[c], vc0_busy, vc0_owner, vc0_turn, xbar_off_vc);
+      end
     end
-    grant_offer_valid = grant_valid_next[grant_vc];
-    stay_offer = stay_front[stay_vc];
-    stay_offer_valid = stay_valid[stay_vc];
+    steer_next = outcome[{xbar_gnt, pick_gnt}];
+  end
+
+  // select the crossbar offer from the next fronts
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      switch_next[s] = switch_fields(front_next[s]);
+    end
+    xbar_offer_next = switch_next[REQUEST];
+    if (steer_next.from[RESULT]) begin
+      xbar_offer_next = switch_next[RESULT];
+    end else if (steer_next.from[RESPONSE]) begin
+      xbar_offer_next = switch_next[RESPONSE];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      off_valid <= 1'b0;
-      offer <= '0;
+      xbar_off_valid <= 1'b0;
+      xbar_from <= '0;
+      xbar_offer <= '0;
+      vc0_busy <= 1'b0;
+      vc0_owner <= 1'b0;
+      vc0_turn <= 1'b0;
+      pick_off_valid <= 1'b0;
     end else begin
-      off_valid <= gnt ? grant_offer_valid : stay_offer_valid;
-      offer <= gnt ? grant_offer : stay_offer;
+      xbar_off_valid <= steer_next.valid;
+      xbar_from <= steer_next.from;
+      xbar_offer <= xbar_offer_next;
+      vc0_busy <= steer_next.busy;
+      vc0_owner <= steer_next.owner;
+      if (closing) begin
+        vc0_turn <= !vc0_owner;
+      end
+      pick_off_valid <= front_valid_next[REQUEST] && front_next[REQUEST].reduce;
     end
   end
 
-  assign off_vc = offer_vc;
-  assign off_head = offer.head;
-  assign off_last = offer.last;
-  assign off_route = offer.route;
-  assign off_reduce = offer.reduce;
-  assign off_header = offer.header;
-  assign off_index = offer.index;
-  assign off_expect = offer.expected;
-  assign off_mcast = offer.mcast;
+  // crossbar lane offer
+  assign xbar_off_vc = xbar_from[RESPONSE];
+  assign xbar_off_head = xbar_offer.head;
+  assign xbar_off_last = xbar_offer.last;
+  assign xbar_off_route = xbar_offer.route;
+  assign xbar_off_mcast = xbar_offer.mcast;
 
-  // Remember where the granted flit sits. Its entry can be written again at the earliest on the
-  // edge that reads it into rd_flit, so the flit needs no copy of its own in between.
+  // pick lane offer, straight from the request front
+  assign pick_off_last = front[REQUEST].last;
+  assign pick_off_header = front[REQUEST].header;
+  assign pick_off_index = front[REQUEST].index;
+  assign pick_off_expect = front[REQUEST].expected;
+
+  // Remember where each granted flit sits. Its entry can be written again at the earliest on the
+  // edge that reads it into the read register, so the flit needs no copy of its own in between.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_valid <= 1'b0;
-      rd_valid <= 1'b0;
-      grant_buffer <= 1'b0;
-      grant_entry <= 1'b0;
+      xbar_grant_valid <= 1'b0;
+      xbar_rd_valid <= 1'b0;
+      xbar_grant_source <= '0;
+      xbar_grant_entry <= 1'b0;
+      pick_grant_valid <= 1'b0;
+      pick_rd_valid <= 1'b0;
+      pick_grant_entry <= 1'b0;
     end else begin
-      grant_valid <= gnt;
-      rd_valid <= grant_valid;
-      if (gnt) begin
-        grant_buffer <= offer_vc;
-        grant_entry <= read_pointer[offer_vc];
+      xbar_grant_valid <= xbar_gnt;
+      xbar_rd_valid <= xbar_grant_valid;
+      pick_grant_valid <= pick_gnt;
+      pick_rd_valid <= pick_grant_valid;
+      if (xbar_gnt) begin
+        xbar_grant_source <= xbar_from;
+        xbar_grant_entry <= |(read_pointer & xbar_from);
+      end
+      if (pick_gnt) begin
+        pick_grant_entry <= read_pointer[REQUEST];
       end
     end
   end
 
-  // read the buffer entry into the read register
-  clock_gate u_cg_read (
+  // read the granted entries into the read registers
+  always_comb begin
+    xbar_read_flit = entry_flit[REQUEST][xbar_grant_entry];
+    if (xbar_grant_source[RESULT]) begin
+      xbar_read_flit = entry_flit[RESULT][xbar_grant_entry];
+    end else if (xbar_grant_source[RESPONSE]) begin
+      xbar_read_flit = entry_flit[RESPONSE][xbar_grant_entry];
+    end
+  end
+
+  clock_gate u_cg_xbar_read (
     .clk    (clk),
-    .en     (grant_valid),
+    .en     (xbar_grant_valid),
     .test_en(scan_en),
-    .gclk   (read_clk)
+    .gclk   (xbar_read_clk)
   );
 
-  always_ff @(posedge read_clk) begin
-    rd_flit <= entry_flit[grant_buffer][grant_entry];
+  always_ff @(posedge xbar_read_clk) begin
+    xbar_rd_flit <= xbar_read_flit;
+  end
+
+  clock_gate u_cg_pick_read (
+    .clk    (clk),
+    .en     (pick_grant_valid),
+    .test_en(scan_en),
+    .gclk   (pick_read_clk)
+  );
+
+  always_ff @(posedge pick_read_clk) begin
+    pick_rd_flit <= entry_flit[REQUEST][pick_grant_entry];
   end
 
 endmodule
