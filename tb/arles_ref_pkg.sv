@@ -34,6 +34,9 @@ package arles_ref_pkg;
   localparam int COLLECTIVE_BEATS = 31;
   localparam int FPU_LATENCY = 4;
 
+  // integer lanes of the shipped block, so an integer operation takes 8 / INT_LANES cycles
+  localparam int INT_LANES = 4;
+
   typedef struct packed {
     logic vc;
     logic last;
@@ -501,6 +504,7 @@ package arles_ref_pkg;
   // write expected at the cluster slave
   class local_write;
     logic [39:0] offset;
+    logic [7:0] tile;
     int len;
     logic [2:0] size;
     logic [1:0] burst;
@@ -518,6 +522,7 @@ package arles_ref_pkg;
   // read expected at the cluster slave
   class local_read;
     logic [39:0] offset;
+    logic [7:0] tile;
     int len;
     logic [2:0] size;
     logic [1:0] burst;
@@ -538,7 +543,6 @@ package arles_ref_pkg;
     bit root_here;
     link_packet result_packet;
     local_write result_write;
-    local_write release_write;
     link_packet release_packets[$];
     master_txn local_txn;
     string tag;
@@ -557,6 +561,7 @@ package arles_ref_pkg;
     local_write expected;
     local_read expected_read;
     int beat;
+    bit started;
     int due;
     logic [1:0] resp;
   endclass

@@ -25,6 +25,7 @@ module arles_tb;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
 
   // clocks, resets and straps
   logic clk_core;
@@ -302,6 +303,7 @@ module arles_tb;
   bit verbose;
   int group_next;
   int address_next;
+  int decerr_count;
 
   // report a broken rule
 
@@ -636,6 +638,9 @@ module arles_tb;
   int slave_b_delay;
   int slave_r_delay;
   int slave_r_gap_pct;
+  int slave_reorder;
+  slave_burst slave_b_shown;
+  slave_burst slave_r_current;
   int mst_aw_count;
   int mst_w_count;
   int mst_ar_count;
@@ -651,6 +656,8 @@ module arles_tb;
       slave_w_cycle.delete();
       slave_b.delete();
       slave_ar.delete();
+      slave_b_shown = null;
+      slave_r_current = null;
       write_pool.delete();
       read_pool.delete();
       axi_mst_awready <= 0;
@@ -705,16 +712,26 @@ module arles_tb;
       // write response
       if (axi_mst_bvalid && axi_mst_bready) begin
         slave_burst burst;
-        burst = slave_b.pop_front();
+        burst = slave_b_shown;
+        foreach (slave_b[i]) begin
+          if (slave_b[i] == burst) begin
+            slave_b.delete(i);
+            break;
+          end
+        end
+        slave_b_shown = null;
         mst_b_count++;
         if (burst.expected != null && burst.expected.txn != null) burst.expected.txn.local_delivered++;
         axi_mst_bvalid <= 0;
       end
       if (!(axi_mst_bvalid && !axi_mst_bready)) begin
-        if (slave_b.size() > 0 && slave_b[0].due <= cycle && !(axi_mst_bvalid && axi_mst_bready && slave_b.size() == 0)) begin
+        int pick;
+        pick = bench::slave_pick(slave_b);
+        if (pick >= 0) begin
+          slave_b_shown = slave_b[pick];
           axi_mst_bvalid <= 1;
-          axi_mst_bid <= slave_b[0].id;
-          axi_mst_bresp <= slave_b[0].resp;
+          axi_mst_bid <= slave_b_shown.id;
+          axi_mst_bresp <= slave_b_shown.resp;
         end else begin
           axi_mst_bvalid <= 0;
         end
@@ -737,7 +754,7 @@ module arles_tb;
       // read data, one burst at a time
       if (axi_mst_rvalid && axi_mst_rready) begin
         slave_burst burst;
-        burst = slave_ar[0];
+        burst = slave_r_current;
         mst_r_count++;
         burst.beat++;
 
@@ -745,15 +762,26 @@ module arles_tb;
         if (burst.beat == 1 && burst.expected_read != null && burst.expected_read.txn != null) burst.expected_read.txn.local_delivered++;
         if (burst.beat > burst.len) begin
           if (verbose) bench::progress($sformatf("axi_mst_ R burst done id %0d addr %012h", burst.id, burst.addr));
-          void'(slave_ar.pop_front());
+          foreach (slave_ar[i]) begin
+            if (slave_ar[i] == burst) begin
+              slave_ar.delete(i);
+              break;
+            end
+          end
+          slave_r_current = null;
           if (burst.expected_read != null) burst.expected_read.done = 1;
         end
         axi_mst_rvalid <= 0;
       end
       if (!(axi_mst_rvalid && !axi_mst_rready)) begin
-        if (slave_ar.size() > 0 && slave_ar[0].due <= cycle && (slave_r_gap_pct == 0 || $urandom_range(99) >= slave_r_gap_pct)) begin
+        if (slave_r_current == null) begin
+          int pick;
+          pick = bench::slave_pick(slave_ar);
+          if (pick >= 0) slave_r_current = slave_ar[pick];
+        end
+        if (slave_r_current != null && (slave_r_gap_pct == 0 || $urandom_range(99) >= slave_r_gap_pct)) begin
           slave_burst burst;
-          burst = slave_ar[0];
+          burst = slave_r_current;
           axi_mst_rvalid <= 1;
           axi_mst_rid <= burst.id;
           axi_mst_rdata <= bench::memory_read(burst.addr[39:0] + 40'(burst.beat * 32));
@@ -789,6 +817,9 @@ module arles_tb;
         fpu_stage_valid[i] <= fpu_stage_valid[i-1];
         fpu_stage_data[i] <= fpu_stage_data[i-1];
       end
+
+      // Judge the request pins only in valid cycles, because the operand buses may carry
+      // integer operands while fpu_req_valid is low.
       if (fpu_req_valid) begin
         fpu_requests++;
         if (fpu_req_op > 3'd3) bench::fail($sformatf("fpu_req_op %0d is not an offload operation", fpu_req_op));
@@ -990,6 +1021,11 @@ module arles_tb;
     endfunction
 
     static function void send_packet(input int port, input link_packet packet);
+      flit_t head;
+      head = packet.flits[0];
+      if (side_kind(head.side) == KIND_WRITE && is_reduce_op(side_op(head.side)) && head.data[255:65] != 0) begin
+        fail($sformatf("bench: reduction head '%s' has data above bit 64, outside the AW descriptor layout", packet.tag));
+      end
       send_queue[port][packet.flits[0].vc].push_back(packet);
     endfunction
 
@@ -1219,6 +1255,7 @@ module arles_tb;
       if (txn.remote_delivered < txn.remote_expected) fail($sformatf("axi_slv_ B for '%s' after %0d of the %0d responses the mesh owes it (same-ID order or B counting)", txn.tag, txn.remote_delivered, txn.remote_expected));
       if (txn.local_delivered < txn.local_expected) fail($sformatf("axi_slv_ B for '%s' before the local cluster slave answered (%0d of %0d)", txn.tag, txn.local_delivered, txn.local_expected));
       if (resp != txn.resp_expected) fail($sformatf("axi_slv_ B for '%s' has BRESP %0d, expected %0d", txn.tag, resp, txn.resp_expected));
+      if (txn.resp_expected == RESP_DECERR) decerr_count++;
       txn.finished = 1;
       txn.finish_cycle = cycle;
     endfunction
@@ -1245,6 +1282,21 @@ module arles_tb;
         txn.finished = 1;
         txn.finish_cycle = cycle;
       end
+    endfunction
+
+    // next response of the cluster slave: the oldest of one ID, any ID when reordering
+    static function int slave_pick(input slave_burst queue[$]);
+      int ready[$];
+      logic [15:0] seen;
+      seen = '0;
+      foreach (queue[i]) begin
+        if (!seen[queue[i].id] && queue[i].due <= cycle) ready.push_back(i);
+        seen[queue[i].id] = 1;
+        if (slave_reorder == 0) break;
+      end
+      if (ready.size() == 0) return -1;
+      if (slave_reorder == 0) return ready[0];
+      return ready[$urandom_range(ready.size() - 1)];
     endfunction
 
     static function logic [255:0] memory_read(input logic [39:0] address);
@@ -1302,6 +1354,10 @@ module arles_tb;
           note($sformatf("axi_mst_ write '%s': payload data[63:0] %016h, reference %016h (payload not fixed by the specification)",
                expected.tag, burst.data[0][63:0], expected.data[0][63:0]));
         end
+        if (burst.addr[47:40] != expected.tile) begin
+          fail($sformatf("axi_mst_ write '%s': AWADDR %012h, the request's address had %02h in bits 47:40 (the address is passed unchanged)",
+               expected.tag, burst.addr, expected.tile));
+        end
         expected.done = 1;
         expected.first_cycle = burst.cycles[0];
         expected.done_cycle = cycle;
@@ -1338,6 +1394,10 @@ module arles_tb;
       end else begin
         burst.expected_read = read_pool[chosen];
         read_pool.delete(chosen);
+        if (burst.addr[47:40] != burst.expected_read.tile) begin
+          fail($sformatf("axi_mst_ read '%s': ARADDR %012h, the request's address had %02h in bits 47:40 (the address is passed unchanged)",
+               burst.expected_read.tag, burst.addr, burst.expected_read.tile));
+        end
       end
       if (burst.size != 3'd5 || burst.burst != 2'd1) fail($sformatf("axi_mst_ read of %012h: ARSIZE %0d ARBURST %0d, the request had 5 and INCR", burst.addr, burst.size, burst.burst));
       burst.beat = 0;
@@ -1491,11 +1551,12 @@ module arles_tb;
       expect_packet(unicast_port(tx, ty, sx, sy), packet);
     endfunction
 
-    static function local_write expect_local_write(input logic [39:0] offset, input int len, input logic [255:0] data[$],
+    static function local_write expect_local_write(input logic [47:0] address, input int len, input logic [255:0] data[$],
                                                       input logic [31:0] strb[$], input master_txn txn, input string tag);
       local_write write;
       write = new();
-      write.offset = offset;
+      write.offset = address[39:0];
+      write.tile = address[47:40];
       write.len = len;
       write.size = 3'd5;
       write.burst = 2'd1;
@@ -1527,7 +1588,7 @@ module arles_tb;
         packet.flits.push_back(make_flit(1'b0, beat == len, mask, value));
       end
       packet.tag = $sformatf("write from (%0d,%0d) into this tile", sx, sy);
-      void'(expect_local_write(offset, len, data, strb, null, packet.tag));
+      void'(expect_local_write(tile_address(tx, ty, offset), len, data, strb, null, packet.tag));
       expect_b_to(sx, sy, id, offset[38] ? RESP_SLVERR : RESP_OKAY, packet.tag);
       if (send) send_packet(port, packet);
       return packet;
@@ -1548,6 +1609,7 @@ module arles_tb;
       packet.tag = $sformatf("read from (%0d,%0d) of this tile", sx, sy);
       read = new();
       read.offset = offset;
+      read.tile = {4'(ty), 4'(tx)};
       read.len = len;
       read.size = 3'd5;
       read.burst = 2'd1;
@@ -1672,7 +1734,7 @@ module arles_tb;
         end
       end
       if (route[PORT_L]) begin
-        void'(expect_local_write(offset, beats - 1, data, strb, null, packet.tag));
+        void'(expect_local_write(tile_address(dst_x, dst_y, offset), beats - 1, data, strb, null, packet.tag));
         if (op == OP_MCAST) expect_b_to(sx, sy, id, offset[38] ? RESP_SLVERR : RESP_OKAY, packet.tag);
       end
       if (send) send_packet(in_port, packet);
@@ -1718,7 +1780,7 @@ module arles_tb;
       txn.tag = $sformatf("write id %0d to (%0d,%0d) op %0d masks %0d,%0d len %0d bounds %0d,%0d", id, dx, dy, op, mask_x, mask_y, len, bound_x, bound_y);
       if (op == OP_UNICAST) begin
         if (dx == tx && dy == ty) begin
-          void'(expect_local_write(offset, len, txn.data, txn.strb, txn, txn.tag));
+          void'(expect_local_write(txn.addr, len, txn.data, txn.strb, txn, txn.tag));
           txn.local_expected = 1;
           txn.resp_expected = offset[38] ? RESP_SLVERR : RESP_OKAY;
         end else begin
@@ -1739,6 +1801,12 @@ module arles_tb;
         route = mcast_fork(PORT_L, tx, ty, side, bound_x, bound_y);
         txn.resp_expected = RESP_OKAY;
         first = 0;
+
+        // a match set with no tile inside MESH_BOUNDS is answered DECERR, nothing injected
+        if (match_set(4'(dx), 4'(mask_x), bound_x) == 0 || match_set(4'(dy), 4'(mask_y), bound_y) == 0) begin
+          txn.resp_expected = RESP_DECERR;
+          first = len + 1;
+        end
         packet_index = 0;
         while (first <= len) begin
           int beats;
@@ -1769,7 +1837,7 @@ module arles_tb;
               data.push_back(txn.data[first + beat]);
               strb.push_back(txn.strb[first + beat]);
             end
-            void'(expect_local_write(address[39:0], beats - 1, data, strb, txn, $sformatf("%s packet %0d local copy", txn.tag, packet_index)));
+            void'(expect_local_write(address, beats - 1, data, strb, txn, $sformatf("%s packet %0d local copy", txn.tag, packet_index)));
             txn.local_expected++;
             if (address[38]) txn.resp_expected = RESP_SLVERR;
           end
@@ -1800,6 +1868,7 @@ module arles_tb;
         local_read read;
         read = new();
         read.offset = offset;
+        read.tile = txn.addr[47:40];
         read.len = len;
         read.size = 3'd5;
         read.burst = 2'd1;
@@ -1884,7 +1953,7 @@ module arles_tb;
       if (job.root_here) begin
         logic [31:0] strb[$];
         for (int beat = 0; beat < beats; beat++) strb.push_back(32'hFFFF_FFFF);
-        job.result_write = expect_local_write(offset, beats - 1, job.result, strb, null, {job.tag, " result"});
+        job.result_write = expect_local_write(job.addr, beats - 1, job.result, strb, null, {job.tag, " result"});
         if (op == OP_BARRIER) begin
           logic [31:0] release_side;
           logic [4:0] route;
@@ -1908,10 +1977,9 @@ module arles_tb;
               job.release_packets.push_back(packet);
             end
           end
-          if (route[PORT_L]) begin
-            job.release_write = expect_local_write(offset, beats - 1, job.result, strb, null, {job.tag, " release at this tile"});
-            job.release_write.payload_note = 1;
-          end
+
+          // The root writes the barrier result once, so its own copy of the release is not
+          // written again when the root is itself a contributor.
         end
       end else begin
         logic [31:0] strb[$];
@@ -2060,13 +2128,14 @@ module arles_tb;
       slave_b_delay = 2;
       slave_r_delay = 2;
       slave_r_gap_pct = 0;
+      slave_reorder = 0;
       fpu_allowed_ops = 4'hF;
     endtask
 
     static task finish_run();
-      $display("BENCH summary: %0d errors, %0d notes, %0d cycles, flits out N %0d E %0d S %0d W %0d, axi_mst_ AW %0d W %0d AR %0d, axi_slv_ B %0d R %0d, fpu requests %0d",
+      $display("BENCH summary: %0d errors, %0d notes, %0d cycles, flits out N %0d E %0d S %0d W %0d, axi_mst_ AW %0d W %0d AR %0d, axi_slv_ B %0d R %0d, DECERR %0d, fpu requests %0d",
                errors, notes, cycle, link_flits_out[0], link_flits_out[1], link_flits_out[2], link_flits_out[3],
-               mst_aw_count, mst_w_count, mst_ar_count, slv_b_count, slv_r_count, fpu_requests);
+               mst_aw_count, mst_w_count, mst_ar_count, slv_b_count, slv_r_count, decerr_count, fpu_requests);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL (%0d errors)", errors);
       $finish;
@@ -2083,6 +2152,7 @@ module arles_tb;
   initial begin
     errors = 0;
     notes = 0;
+    decerr_count = 0;
     cycle = 0;
     group_next = 0;
     address_next = 0;
@@ -2090,6 +2160,10 @@ module arles_tb;
     seed = 1;
     test_name = "workload";
     watchdog_cycles = 60000;
+
+    // A link accepts flits from the second clk_core cycle after rst_core_n rises at the pin
+    // (the cycle that ends at edge R+2), and a neighbor with the same synchronizer sends no
+    // earlier. A gap of 0 presents a flit in the first cycle, which is outside the specification.
     link_reset_gap = 1;
     random_cycles = 15000;
     verbose = $test$plusargs("verbose");

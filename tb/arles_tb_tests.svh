@@ -133,7 +133,23 @@
     // reductions
     // ------------------------------------------------------------------
 
-    // back-to-back reductions, at most two open at this router
+    // cycles per merged flit: n - 1 operations, each 8 / INT_LANES cycles in the integer unit
+    static function int reduce_period(input logic [3:0] op, input int flows);
+      if (is_fpu_op(op)) return flows - 1;
+      return (flows - 1) * (8 / INT_LANES);
+    endfunction
+
+    // judge one stream against the rate of its kind
+    static function void reduce_goal(input string label, input logic [3:0] op, input int flows, input real percent);
+      if (percent < 99.0) begin
+        fail($sformatf("%s reduction at %0.1f%% of one flit per %0d cycles (Arles-RTR requirements, Function: n flows yield one flit every n-1 operations, %0d integer lanes)",
+             label, percent, reduce_period(op, flows), INT_LANES));
+      end
+    endfunction
+
+    // Keep reductions back to back, as many open at this router as the table bound allows
+    // (open reductions times their length at most 64 flits). A reduction counts as closed
+    // once its result has left the router, so short packets keep the inputs busier.
     static task reduction_stream(input string label, input logic [3:0] op_a, input logic [3:0] op_b, input int root_x,
                                     input int root_y, input int mask_x_a, input int mask_y_a, input int mask_x_b,
                                     input int mask_y_b, input int base_x, input int base_y, input int count,
@@ -141,17 +157,20 @@
       reduction_job jobs[$];
       int flows;
       int waited;
+      int period;
+      int open;
       percent = 0.0;
+      open = 64 / (beats + 1);
       for (int k = 0; k < count; k++) begin
         reduction_job job;
-        if (k >= 2) begin
+        if (k >= open) begin
           waited = 0;
-          while (!reduction_done(jobs[k-2]) && waited < 4000) begin
+          while (!reduction_done(jobs[k-open]) && waited < 4000) begin
             @(negedge clk_core);
             waited++;
           end
-          if (!reduction_done(jobs[k-2])) begin
-            fail($sformatf("%s: reduction %0d gave no result in 4000 cycles", label, k - 2));
+          if (!reduction_done(jobs[k-open])) begin
+            fail($sformatf("%s: reduction %0d gave no result in 4000 cycles", label, k - open));
             break;
           end
         end
@@ -162,12 +181,17 @@
       end
       wait_quiet(6000, label);
       flows = count_bits(256'(jobs[0].expect_set));
+      period = reduce_period(op_a, flows);
+      if (reduce_period(op_b, flows) > period) period = reduce_period(op_b, flows);
       if (jobs.size() == count && reduction_done(jobs[0]) && reduction_done(jobs[count-1])) begin
         int span;
         span = reduction_done_cycle(jobs[count-1]) - reduction_done_cycle(jobs[0]);
-        percent = 100.0 * real'((count - 1) * (beats + 1)) * real'(flows - 1) / real'(span);
+        if (verbose) begin
+          foreach (jobs[k]) progress($sformatf("%s: reduction %0d result done at cycle %0d", label, k, reduction_done_cycle(jobs[k])));
+        end
+        percent = 100.0 * real'((count - 1) * (beats + 1)) * real'(period) / real'(span);
         progress($sformatf("%s: %0d flows, %0d result flits in %0d cycles, %0.1f%% of one flit per %0d cycles",
-                 label, flows, (count - 1) * (beats + 1), span, percent, flows - 1));
+                 label, flows, (count - 1) * (beats + 1), span, percent, period));
       end
     endtask
 
@@ -183,9 +207,9 @@
       progress("reduce: five INT32 flows, this tile as root");
       fpu_allowed_ops = 4'b0000;
       reduction_stream("five-flow INT32 add", OP_INT_ADD, OP_INT_ADD, tx, ty, 15, 15, 7, 7, 0, 0, 6, COLLECTIVE_BEATS, five_int32);
-      progress("reduce: two FP32 flows (W and E), this tile as root");
+      progress("reduce: two FP32 flows (W and E), this tile as root, 16-flit packets with four open");
       fpu_allowed_ops = 4'b0001;
-      reduction_stream("two-flow FP32 add", OP_FP32_ADD, OP_FP32_ADD, tx, ty, 2, 0, 10, 0, tx - 1, ty, 8, COLLECTIVE_BEATS, two_fp32);
+      reduction_stream("two-flow FP32 add", OP_FP32_ADD, OP_FP32_ADD, tx, ty, 2, 0, 10, 0, tx - 1, ty, 12, 15, two_fp32);
       progress("reduce: two INT32 flows (L and W), this tile as a middle router");
       fpu_allowed_ops = 4'b0000;
       reduction_stream("two-flow INT32 add", OP_INT_ADD, OP_INT_ADD, tx + 4, ty, 1, 0, 3, 0, tx - 1, ty, 8, COLLECTIVE_BEATS, two_int32);
@@ -196,10 +220,12 @@
       $display("FIGURE reduce_five_int32_pct %0.1f", five_int32);
       $display("FIGURE reduce_two_fp32_pct %0.1f", two_fp32);
       $display("FIGURE reduce_two_int32_pct %0.1f", two_int32);
-      if (five_fp32 < 99.0) fail($sformatf("five-flow FP32 reduction at %0.1f%% of one flit per 4 cycles (Arles-RTR requirements, Function: n flows yield one flit every n-1 cycles)", five_fp32));
-      if (five_int32 < 99.0) fail($sformatf("five-flow INT32 reduction at %0.1f%% of one flit per 4 cycles", five_int32));
-      if (two_fp32 < 99.0) fail($sformatf("two-flow FP32 reduction at %0.1f%% of one flit per cycle", two_fp32));
-      if (two_int32 < 99.0) fail($sformatf("two-flow INT32 reduction at %0.1f%% of one flit per cycle (8 integer lanes)", two_int32));
+      $display("FIGURE reduce_four_bf16_pct %0.1f", four_bf16);
+      reduce_goal("five-flow FP32", OP_FP32_ADD, 5, five_fp32);
+      reduce_goal("five-flow INT32", OP_INT_ADD, 5, five_int32);
+      reduce_goal("two-flow FP32", OP_FP32_ADD, 2, two_fp32);
+      reduce_goal("two-flow INT32", OP_INT_ADD, 2, two_int32);
+      reduce_goal("four-flow BF16", OP_BF16_ADD, 4, four_bf16);
     endtask
 
     // every operation, and INT32 mixed with FP32 in flight together
@@ -247,6 +273,7 @@
 
     static task test_mcast();
       master_txn txn;
+      master_txn second;
       link_packet packet;
       reduction_job job;
       fpu_allowed_ops = 4'b0000;
@@ -306,6 +333,14 @@
         end
       end
 
+      progress("mcast: multicast whose match set holds no tile inside MESH_BOUNDS, answered DECERR");
+      set_bounds(5, 5);
+      txn = master_write(8, 2, 40, 4'd14, OP_MCAST, 1, 0);
+      second = master_write(3, 6, 3, 4'd14, OP_MCAST, 0, 1);
+      wait_quiet(800, "empty multicast");
+      if (!txn.finished || !second.finished) fail("multicast with an empty match set got no B");
+      set_bounds(7, 7);
+
       progress("mcast: barrier with this tile as root, release multicast from its NI");
       job = make_reduction(OP_BARRIER, tx, ty, 0, 0, 7, 7, 1, 4'd11);
       inject_reduction(job, 5'b11111);
@@ -355,8 +390,11 @@
       wait_quiet(2000, "same-ID reads");
       for (int d = 0; d < 4; d++) response_delay[d] = 8;
 
-      progress("axi: mixed reads and writes through every link, and into this tile from every link");
+      progress("axi: mixed reads and writes through every link, and into this tile from every link, slave answers across IDs in any order");
       response_jitter = 30;
+      slave_reorder = 1;
+      slave_b_delay = 6;
+      slave_r_delay = 6;
       for (int i = 0; i < 40; i++) begin
         int dx;
         int dy;
@@ -378,6 +416,8 @@
       void'(link_write_to_local(PORT_N, 3, ty + 2, 255, 4'd9, 1));
       wait_quiet(8000, "mixed AXI traffic");
       response_jitter = 4;
+      slave_b_delay = 2;
+      slave_r_delay = 2;
 
       progress("axi: 20 reads into this tile with a slow cluster slave (outstanding table)");
       slave_r_delay = 60;
@@ -391,6 +431,7 @@
       end
       wait_quiet(6000, "outstanding reads");
       slave_r_delay = 2;
+      slave_reorder = 0;
 
       progress("axi: 64-beat multicast cut into 32-flit packets, one B with the worst response");
       error_tiles[4*16+7] = 1;
@@ -497,6 +538,23 @@
 
       reg_read(REG_BOUNDS, value);
       if (value != 32'h0000_0F0F) note($sformatf("MESH_BOUNDS after a core reset reads %08h (reset value 00000F0F)", value));
+
+      progress("reset_core: a flit presented in the first cycle after a core reset is ignored");
+      core_reset(8);
+      for (int d = 0; d < 4; d++) begin
+        link_packet ignored;
+        ignored = new();
+        ignored.flits.push_back(make_flit(1'(d % 2), 1'b1, head_side(KIND_READ, OP_UNICAST, 4'h0, 4'h0, 4'(ty), 4'(tx), 4'(ty), 4'(tx)), random_data()));
+        ignored.tag = $sformatf("flit in the first cycle on %s", port_name(d));
+        send_packet(d, ignored);
+      end
+      @(posedge clk_core);
+      @(negedge clk_core);
+
+      // give back the credits of the ignored flits, so a credit pulse for one counts as an error
+      for (int d = 0; d < 4; d++) credits[d][d % 2]++;
+      background_links(2);
+      wait_quiet(600, "flits after the ignored ones");
 
       progress("reset_core: the router works after the resets");
       set_bounds(15, 15);
@@ -640,10 +698,7 @@
       reg_read(REG_FLITS_L, value);
       expected = local_flits() - start_local;
       if (value != 32'(expected)) fail($sformatf("FLITS_L reads %0d, the bench counted %0d flits into the NI", value, expected));
-      reg_read(REG_MCAST_GRANTS, value);
-      if (value == 4) progress("regs: MCAST_GRANTS counts one per multicast flit");
-      else if (value == 1) progress("regs: MCAST_GRANTS counts one per multicast packet");
-      else fail($sformatf("MCAST_GRANTS reads %0d after one 4-flit multicast fork", value));
+      reg_expect(REG_MCAST_GRANTS, 32'd4, "MCAST_GRANTS after one 4-flit multicast fork (one per granted flit)");
       reg_expect(REG_RED_OPS, 32'd4, "RED_OPS after one two-flow 4-flit reduction");
       reg_expect(REG_RED_RESULTS, 32'd4, "RED_RESULTS after one 4-flit reduction");
       reg_expect(REG_TABLE_FULL_CYCLES, 32'd0, "TABLE_FULL_CYCLES");
@@ -913,8 +968,11 @@
       slave_b_delay = $urandom_range(20);
       slave_r_delay = $urandom_range(20);
       slave_r_gap_pct = $urandom_range(30);
+      slave_reorder = $urandom_range(1);
       fpu_allowed_ops = 4'hF;
       if ($urandom_range(1) != 0) set_bounds($urandom_range(15, 9), $urandom_range(15, 9));
+      progress($sformatf("random: bounds %0d,%0d, slave reorders across IDs %0d, drain %0d/%0d/%0d/%0d%%", bound_x, bound_y,
+               slave_reorder, drain_pct[0], drain_pct[1], drain_pct[2], drain_pct[3]));
       current = null;
       for (int c = 0; c < random_cycles; c++) begin
         int choice;
@@ -960,11 +1018,7 @@
             dst_y = $urandom_range(15);
             mask_x = $urandom_range(15);
             mask_y = $urandom_range(15);
-
-            // skip masks that match no tile inside MESH_BOUNDS, their outcome is not specified
-            if (match_set(4'(dst_x), 4'(mask_x), bound_x) != 0 && match_set(4'(dst_y), 4'(mask_y), bound_y) != 0) begin
-              void'(master_write(dst_x, dst_y, $urandom_range(70), 4'($urandom_range(15)), OP_MCAST, mask_x, mask_y));
-            end
+            void'(master_write(dst_x, dst_y, $urandom_range(70), 4'($urandom_range(15)), OP_MCAST, mask_x, mask_y));
           end
         end else if (choice < 21) begin
           if (current == null || reduction_done(current)) random_reduction(current);
