@@ -72,6 +72,7 @@ module switch_alloc
   logic [SLOTS-1:0]              older [SLOTS];
   logic [SLOTS-1:0]              reserve_slot;
   logic                          reserve_live;
+  logic                          reserve_armed;
   logic [1:0]                    reserve_block [NUM_PORTS];
   logic [NUM_PORTS-1:0]          designated;
   logic [2:0]                    mcast_pointer;
@@ -151,9 +152,9 @@ module switch_alloc
   // Multicast order and bounded wait.
   // A multicast head that is offered and not granted waits in its slot (input and VC), and the
   // age matrix orders the waiting slots by arrival, ties broken by the multicast pointer. The
-  // oldest waiting head is designated and reserves its outputs on its VC: no other head may take
-  // them, so no new lock or credit is taken there. Packets already holding those locks are finite
-  // and their bodies are not held back, so the locks clear and the credits only come back. The
+  // oldest waiting head is designated and, while it holds a credit on each of its outputs, reserves
+  // them on its VC: no other head may take them, so no new lock is taken there. Packets already
+  // holding those locks are finite and their bodies are not held back, so the locks clear. The
   // designated head ranks first among multicasts, and ready multicasts beat unicasts at every
   // output, so it is granted the first time its input offers it with all outputs free. Each waiting
   // head becomes the oldest after the finitely many older ones, so every multicast waits a bounded
@@ -223,6 +224,20 @@ module switch_alloc
     end
   end
 
+  // The reservation holds only while the designated head has a credit on every reserved output.
+  // A head that also waits for credits must not keep other heads off, because those heads can
+  // carry the flits that return its credits through a neighbor (two routers then wait on each other).
+  always_comb begin
+    reserve_armed = 1'b1;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < 2; v++) begin
+        if (reserve_block[o][v] && !credit_ok[o][v]) begin
+          reserve_armed = 1'b0;
+        end
+      end
+    end
+  end
+
   // Check credit, lock and reservation for both VCs from state alone, so the offer only
   // selects the result late in the cycle.
   always_comb begin
@@ -230,7 +245,7 @@ module switch_alloc
       for (int o = 0; o < NUM_PORTS; o++) begin
         for (int v = 0; v < 2; v++) begin
           body_free[i][o][v] = credit_ok[o][v] && (!lock_valid[o][v] || lock_owner[o][v][i]);
-          head_free[i][o][v] = body_free[i][o][v] && !(reserve_block[o][v] && !reserve_slot[2 * i + v]);
+          head_free[i][o][v] = body_free[i][o][v] && !(reserve_armed && reserve_block[o][v] && !reserve_slot[2 * i + v]);
         end
         usable[i][o] = off_head[i] ? head_free[i][o][off_vc[i]] : body_free[i][o][off_vc[i]];
       end
