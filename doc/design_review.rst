@@ -1,0 +1,178 @@
+Arles-RTR design review
+=======================
+
+Before any design work, the plan was reviewed against the requirements by
+reviewers who had no part in it. They read only the requirements, the plan
+and the kit's macro and technology files, worked concrete cases through the
+plan and recomputed its budgets. Every finding below was accepted and the
+plan was changed as stated. The macro area, the 283 x 189 um outline, the
+south pin count (about 2,990 pins against about 6,900 slots on M3 and M5 at
+two tracks), the scan chain length and the timing table were recomputed and
+held.
+
+The last column names the run that covers each row. Testbench runs are
+``workload``, ``latency``, ``reduce``, ``multicast``, ``ordering``,
+``resets``, ``registers`` and ``review cases``. Model runs are those of the
+``messages`` and ``pipeline`` Murphi models (``make -C model``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two 257-flit multicasts over tiles (0,0) to (3,3), injected at
+       opposite corners, each win one corner's local output lock. Each then
+       waits for credits behind the other, and neither tail arrives.
+     - high
+     - Multicast packets are at most 32 flits (half of a VC's credits), and
+       the NI cuts longer bursts. A deadlock left under the base fork rule is
+       documented with its software rule, because ECO A is not in the base.
+     - ``messages`` runs ``crossing_long`` (3-flit packets, 2 credits:
+       deadlock) and ``crossing_cut`` (passes). Testbench ``multicast``: two
+       crossing full-mesh multicast bursts, every beat and one B per source
+       checked.
+   * - 2
+     - Two reductions meet a router in opposite orders. Each flit position
+       holds an entry, the 64-entry table fills, and both inputs stall inside
+       the other reduction. Multicast B merges on VC1 shared the table.
+     - high
+     - B responses are not merged in the network, and the source NI counts
+       them. Software keeps open reductions times their length at or below
+       64 flits per router. A contribution that finds the table full waits
+       and sets the sticky ``STATUS.TABLE_FULL`` bit.
+     - ``messages`` runs ``reduce_over`` (deadlock past the bound) and
+       ``reduce_within`` (passes). Testbench ``reduce``: runs at the bound and
+       past it, with ``TABLE_FULL`` checked.
+   * - 3
+     - One contribution per pick, the first stored by a pick of its own, made
+       *n* flows cost *n* picks: 50% at two flows, 80% at five. The local
+       input carried both the tile's contribution and the merged result.
+     - high
+     - An operation takes the first two contributions together or one
+       contribution with the partial, so *n* flows cost *n* - 1 operations.
+       The NI head is offered to the pick directly, merged results use the
+       crossbar's local slot, and entries are per flit position.
+     - Testbench ``reduce``: 2 and 5 flows, FP32 and INT32 at 8 lanes,
+       printing ``reduce_throughput_pct`` (goal at least 99).
+   * - 4
+     - Stores, integer results and FPU results can land in the same cycle
+       while the other partial-sum bank is read, so two writes reach one
+       single-port bank and a fixed-latency result is lost.
+     - medium
+     - Every partial-sum write passes one write stage at a fixed offset from
+       its pick, aligned with the FPU return, so each cycle has at most one
+       read and one write, in different banks.
+     - ``pipeline`` runs ``reduce`` and ``reduce_lanes4`` (pass) and
+       ``reduce_unaligned`` (shows the collision). Testbench ``reduce``:
+       five-flow INT32 and mixed FP32 and INT32 against the reference model.
+   * - 5
+     - Two multicasts with overlapping targets and equal age: per-output
+       round robin gives each part of its outputs in every cycle, and neither
+       is ever granted.
+     - high
+     - All outputs of a router rank multicasts by one shared order (age, then
+       one rotating multicast pointer).
+     - Testbench ``review cases``: two same-cycle multicasts with the output
+       pointers preset apart, asserting a bounded wait. ``messages`` runs
+       ``crossing_cut`` and ``mcast_responses``.
+   * - 6
+     - A core reset alone in mid-traffic cut an AXI burst whose other end
+       kept running, and cleared a register-held tile coordinate, so a flit
+       arriving in the first cycle after reset was routed east off the mesh.
+     - high
+     - ``rst_core_n`` also resets the cluster's side of ``axi_slv_``,
+       ``axi_mst_`` and ``fpu_``. The tile coordinate comes from the
+       ``tile_x`` and ``tile_y`` straps.
+     - Testbench ``resets``: core reset with a half-sent burst and an
+       outstanding read, then an AW and a flit on every link in the first
+       accepting cycle after; bus models flag any transfer that crosses the
+       reset.
+   * - 7
+     - Four ejection slots per VC against a local credit loop of 5 to 6
+       cycles: one VC reaches only 4/6 of a flit per cycle into the cluster.
+     - medium
+     - The ejection buffer holds 6 flits per VC, the counted loop plus one.
+     - Testbench ``review cases``: a 64-beat write into the local tile with
+       the cluster slave always ready, checking back-to-back W beats on
+       ``axi_mst_`` and 100% at the local output.
+   * - 8
+     - The IR grid was sized at 3 mW and 1 mW per macro, but drop is judged
+       at the workload's power, which includes each macro's Liberty power
+       (about 4.7 mW per data macro and 5.8 mW per header macro).
+     - medium
+     - The grid is sized for that sum, with a strap of each net across every
+       header macro, clear of the reserved M7 stripes.
+     - ``analyze_power_grid`` on the placed database with the Liberty macro
+       powers, and ``signoff run --only power,ir`` on the routed database,
+       with ``ir_drop_pct`` reported at the header macros.
+   * - 9
+     - The reduction unit (about 1,770 um2 with its table and hold buffers)
+       was placed in a 25 x 46.8 um channel of 1,170 um2, which spread its
+       one-cycle loop.
+     - medium
+     - A placement region of about 3,900 um2 directly above the partial-sum
+       pair holds the table, pick and match together.
+     - Per-region utilization at global placement, and ``report_checks``
+       through the pick, match and update loop.
+   * - 10
+     - With 10 um channels the north header macro had no legal place: the
+       south-to-north column summed to 197 um of 189, the north channel left
+       8.3 um per side, and the south gap was 13.5 um for a 28.4 um need.
+     - medium
+     - Side stacks abut on their short sides, the north pair stands about
+       7 um from the edge, and header macros sit inside their queue's logic
+       area, clear of channels.
+     - ``check_placement`` with 10 um halos in the floorplan script, and the
+       CI floorplan check.
+   * - 11
+     - North link pins were planned on M4 and M6, which are horizontal
+       layers, on a horizontal edge.
+     - medium
+     - North and south pins use M5 and M3. East and west pins use M4 outside
+       the stack span, and M6.
+     - The CI floorplan check compares each pin's layer direction with its
+       edge, and ``place_pins`` runs clean.
+
+Findings of the protocol models
+-------------------------------
+
+The Murphi models, run before the RTL, changed two rules of the plan and
+confirmed three fixes above. The changes got the same treatment as the
+review findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Two streams of one-flit multicasts from opposite corners of a 2x2
+       block. Each waiting multicast kept single-output heads off its
+       outputs while it also waited for credits, and each blocked the flits
+       that the other's credits waited for.
+     - high
+     - A waiting multicast reserves its outputs only while it holds a credit
+       on every one of them and waits for output locks alone.
+     - ``messages`` runs ``crossing_reserve_any`` (deadlock) and
+       ``crossing_cut`` (passes). Testbench ``review cases``: crossing
+       multicast streams with the ejection slowed.
+   * - 13
+     - A VC filled its limit in one bank while the other bank was read in two
+       consecutive cycles. The staged flit could not be written, and the next
+       flit of the same VC found the staging register full and was lost.
+     - high
+     - Allocation keeps the next read off the staged flit's bank from the
+       cycle in which the flit is staged, and the staged flit has priority
+       on the write port.
+     - ``pipeline`` runs ``queue`` (passes) and ``queue_staging_late`` (flit
+       lost). Testbench ``review cases``: one VC held at its bank limit
+       while the other bank is read in consecutive cycles.

@@ -1,0 +1,129 @@
+Arles-RTR integration notes
+===========================
+
+``arles_rtr`` is one tile's router and network interface, placed as a hard
+block of about 283 x 189 um beside its cluster. Its south edge faces the
+cluster and carries the cluster's AXI4 ports, the offload port, the AXI4-Lite
+port and the south link. The north, east and west links each have their own
+edge and connect by abutment to the neighbor tiles across them. This note
+lists what you must provide when you place the block in a tile. Ports and
+behaviour are given in the Arles-RTR interface specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Requirement
+   * - ``clk_core``
+     - 1.06 GHz (0.943 ns)
+     - enters at the middle of the south edge
+   * - ``clk_cfg``
+     - 530 MHz (1.886 ns)
+     - ``clk_core`` divided by 2 in the cluster, with its rising edges
+       aligned with rising edges of ``clk_core`` at the pins
+
+The block times every path between the two clocks as synchronous and has no
+synchronizer between them. You must therefore deliver ``clk_cfg`` edge
+aligned with ``clk_core`` at the pins, within the skew that the tile-level
+timing accounts for. The AXI4-Lite master in the cluster must run on the same
+``clk_cfg``, or on its phase at the block boundary.
+
+In scan shift both clocks run at 100 MHz (10 ns) and ``scan_en`` is 1.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous, active-low inputs with
+their own two-flop synchronizers inside the block. Drive them as follows:
+
+* Use ``rst_core_n`` also as the reset of the cluster's side of
+  ``axi_slv_``, ``axi_mst_`` and ``fpu_``. No AXI burst or offload operation
+  may cross a core reset in one direction only.
+* Assert and release ``rst_core_n`` for every tile of the mesh at once, from
+  one reset tree whose release reaches every tile in the same ``clk_core``
+  cycle. Both ends of every link then restart with full credit counts.
+* ``rst_cfg_n`` may be applied alone. It abandons the AXI4-Lite transfer in
+  progress and changes nothing else, so reset the cluster's AXI4-Lite master
+  with it.
+
+The first cycle at which each port accepts a transfer after each reset is
+given in the interface specification.
+
+Straps
+------
+
+``tile_x`` and ``tile_y`` give the tile's coordinate and must be tied at
+tile level to constants. They are timed as core-clock inputs, so they may
+also be driven from flops that are static during operation. Routing depends
+on them from the first cycle after a reset.
+
+Cluster requirements
+--------------------
+
+* The cluster's AXI4 slave behind ``axi_mst_`` must not interleave R beats
+  of different IDs. The NI builds one read response packet per burst.
+* The cluster's FPUs must take one operand pair per cycle and return every
+  result exactly ``FPU_LATENCY`` cycles (default 4) after the request, pin
+  to pin, with no back-pressure.
+* Collective writes must use INCR bursts, and every contributor of a
+  reduction must write with the same address, length and ``awuser``.
+
+Pins
+----
+
+The south edge, west to east, carries ``fpu_``, ``axi_mst_``, the clocks,
+the resets, ``cfg_`` and ``scan_``, ``axi_slv_`` and ``link_s_``. The exact
+order of every pin is in the pin-order file that is handed off with the
+block, and the LEF gives the positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - south
+     - about 2,930 signal pins
+     - M3 and M5 (vertical), two tracks apart or more
+   * - north
+     - ``link_n_`` (586)
+     - M3 and M5
+   * - east, west
+     - ``link_e_``, ``link_w_`` (586 each)
+     - M4 outside the span of the macro stack, M6 anywhere
+
+The link pins of opposite edges are placed so that two abutted tiles face
+each other, with every ``out`` pin across from the neighbor's ``in`` pin of
+the same name. Every link output comes straight from a register within about
+30 um of its pin, and every link input goes straight into such a register.
+The link budget is 470 ps on each side of a pin. The cluster ports have 380
+ps and the AXI4-Lite port 755 ps outside the block.
+
+Power
+-----
+
+The block uses M1 to M7 for signals and M8 and M9 for power. Its power and
+ground pins are on M9, and the tile grid connects to them there. The block's
+static IR-drop figure is its own share of the 3% per rail. The tile-level
+drop adds to it, so you must keep the tile share within what is left.
+
+Reserved M7 stripes
+-------------------
+
+One third of the M7 tracks over the block is reserved, as vertical stripes
+of routing blockage, for tile-level buses that cross the block. No wire or
+via of the block, power included, enters a reserved stripe, so you may route
+the tile buses through them. The block's LEF leaves the reserved stripes
+free of M7 obstruction.
+
+Hand-off views
+--------------
+
+The block is handed off as GDS, LEF, Liberty, a netlist, SPEF and SDC for
+each revision (base, ``eco_a``, ``eco_ab``), with the pin-order file. The
+SRAM figures rest on typical-only macro views, so timing and power figures
+that include the macros are estimates.

@@ -1,0 +1,764 @@
+Arles-RTR interface specification
+=================================
+
+This document gives what you see at the pins and registers of
+``arles_rtr``, fully enough to verify the block from. The block has four
+mesh links, an AXI4 slave port into which the cluster's master issues
+requests, an AXI4 master port into the cluster's slave, an offload port to
+the cluster's FPUs, an AXI4-Lite configuration port on the divided clock,
+scan pins and the tile coordinate straps. All names are lower case.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``INT_LANES``
+     - 8
+     - 32-bit lanes of the integer unit (4 to 8). At 8 lanes an integer
+       reduction takes one flit per cycle, at 4 lanes one per two cycles.
+   * - ``FPU_LATENCY``
+     - 4
+     - cycles of ``clk_core`` from ``fpu_req_valid`` at the pins to the
+       matching ``fpu_rsp_valid`` at the pins
+
+Ports
+-----
+
+Clocks, resets, straps and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 1.06 GHz (0.943 ns)
+   * - ``clk_cfg``
+     - in
+     - 1
+     - AXI4-Lite clock, ``clk_core`` divided by 2, edge aligned with it
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, asynchronous assertion, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - AXI4-Lite reset, asynchronous assertion, active low
+   * - ``tile_x``, ``tile_y``
+     - in
+     - 4, 4
+     - this tile's coordinate, static straps
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
+
+Mesh links
+~~~~~~~~~~
+
+Each of the four links (``d`` is ``n``, ``e``, ``s`` or ``w``) has the same
+signals. Inputs are captured in a register at the pins, and outputs come
+straight from registers beside the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``link_d_in_valid``
+     - in
+     - 1
+     - a flit is on the link in this cycle
+   * - ``link_d_in_vc``
+     - in
+     - 1
+     - its VC
+   * - ``link_d_in_last``
+     - in
+     - 1
+     - last flit of its packet
+   * - ``link_d_in_side``
+     - in
+     - 32
+     - side field (header and kind on a head flit)
+   * - ``link_d_in_data``
+     - in
+     - 256
+     - data
+   * - ``link_d_in_credit``
+     - in
+     - 2
+     - one pulse per credit returned by the neighbor, per VC
+   * - ``link_d_out_valid``, ``_vc``, ``_last``, ``_side``, ``_data``
+     - out
+     - 1, 1, 1, 32, 256
+     - the outgoing flit, same fields
+   * - ``link_d_out_credit``
+     - out
+     - 2
+     - one pulse per flit that left this block's input queue ``d``, per VC
+
+The north neighbor of tile (x, y) is (x, y+1) and the east neighbor is
+(x+1, y). ``link_n_in_*`` therefore carries flits from the north neighbor,
+moving south.
+
+AXI4 slave port (``axi_slv_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's master connects here. The port has 256-bit data, a 48-bit
+address and a 4-bit ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signals (direction seen from the block)
+   * - AW
+     - in: ``awvalid``, ``awid[3:0]``, ``awaddr[47:0]``, ``awlen[7:0]``,
+       ``awsize[2:0]``, ``awburst[1:0]``, ``awuser[19:0]``; out: ``awready``
+   * - W
+     - in: ``wvalid``, ``wdata[255:0]``, ``wstrb[31:0]``, ``wlast``; out:
+       ``wready``
+   * - B
+     - out: ``bvalid``, ``bid[3:0]``, ``bresp[1:0]``; in: ``bready``
+   * - AR
+     - in: ``arvalid``, ``arid[3:0]``, ``araddr[47:0]``, ``arlen[7:0]``,
+       ``arsize[2:0]``, ``arburst[1:0]``; out: ``arready``
+   * - R
+     - out: ``rvalid``, ``rid[3:0]``, ``rdata[255:0]``, ``rresp[1:0]``,
+       ``rlast``; in: ``rready``
+
+AXI4 master port (``axi_mst_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port into the cluster's slave has the same signals without ``awuser``,
+with every direction reversed. The NI chooses the IDs it issues on this port.
+The cluster's slave must not interleave R beats of different IDs.
+
+Offload port (``fpu_``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``fpu_req_valid``
+     - out
+     - 1
+     - one operand pair in this cycle, from a register
+   * - ``fpu_req_op``
+     - out
+     - 3
+     - 0 FP32 add, 1 FP32 max, 2 BF16 add, 3 BF16 max (header op minus 8)
+   * - ``fpu_req_a``, ``fpu_req_b``
+     - out
+     - 256, 256
+     - operands, 8 FP32 or 16 BF16 lanes
+   * - ``fpu_rsp_valid``
+     - in
+     - 1
+     - result, exactly ``FPU_LATENCY`` cycles after the request
+   * - ``fpu_rsp_data``
+     - in
+     - 256
+     - result lanes
+
+The FPU takes one operand pair per cycle and answers each request after
+exactly ``FPU_LATENCY`` cycles, in order, with no back-pressure. The block
+takes a response only in the cycle in which its issue delay line expects
+one. A response in any other cycle is ignored.
+
+AXI4-Lite port (``cfg_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port runs on ``clk_cfg`` with a 12-bit address and 32-bit data:
+``awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``, ``wready``,
+``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``, ``bresp[1:0]``,
+``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``, ``rready``,
+``rdata[31:0]`` and ``rresp[1:0]``. The block handles one transfer at a
+time.
+
+Flits
+-----
+
+A flit is 291 wires: valid, VC, last, a 32-bit side field and 256 data bits.
+A packet is a head flit followed by body flits, and ``last`` marks its final
+flit (a one-flit packet has ``last`` set on its head). All flits of a packet
+travel on one VC, and a packet's flits are never interleaved with another
+packet's on the same link VC.
+
+.. list-table:: Head flit side field
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``dst_x``
+     - destination column, or the root of a reduction
+   * - 7:4
+     - ``dst_y``
+     - destination row, or the root of a reduction
+   * - 11:8
+     - ``src_x``
+     - source column (for a reduction, ``tile_x & ~mask_x`` of every
+       contributor)
+   * - 15:12
+     - ``src_y``
+     - source row (for a reduction, ``tile_y & ~mask_y``)
+   * - 19:16
+     - ``mask_x``
+     - don't-care bits of the column
+   * - 23:20
+     - ``mask_y``
+     - don't-care bits of the row
+   * - 27:24
+     - ``op``
+     - opcode
+   * - 31:28
+     - ``kind``
+     - packet kind
+
+Bits 27:0 form the header. In a body flit the side field holds the W
+strobe of a write beat or the R response of a read beat, so an AXI beat
+always fits one flit. Reduction and barrier body flits carry ``side`` =
+``32'hFFFF_FFFF``, set by the NI.
+
+.. list-table:: Packet kinds
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - VC
+     - Packet
+   * - 0
+     - WRITE
+     - 0
+     - head with the AW descriptor, then one body flit per W beat
+   * - 1
+     - READ
+     - 0
+     - one flit with the AR descriptor
+   * - 2
+     - WRITE_RESP
+     - 1
+     - one flit with the B response
+   * - 3
+     - READ_RESP
+     - 1
+     - head with the R descriptor, then one body flit per R beat
+   * - 4 to 15
+     - reserved
+     -
+     -
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Executed by
+   * - 0
+     - unicast
+     - routed to ``dst``
+   * - 1
+     - multicast write
+     - forked to every matching tile
+   * - 2
+     - reduce INT32 add (wrapping)
+     - integer unit
+   * - 3
+     - reduce INT32 min (signed)
+     - integer unit
+   * - 4
+     - reduce INT32 max (signed)
+     - integer unit
+   * - 5
+     - reduce AND
+     - integer unit
+   * - 6
+     - reduce OR
+     - integer unit
+   * - 8
+     - reduce FP32 add
+     - offload port
+   * - 9
+     - reduce FP32 max
+     - offload port
+   * - 10
+     - reduce BF16 add
+     - offload port
+   * - 11
+     - reduce BF16 max
+     - offload port
+   * - 12
+     - barrier arrival (reduced as AND)
+     - integer unit
+   * - 13
+     - barrier release (multicast, posted)
+     - forked, no response
+   * - 7, 14, 15
+     - reserved
+     -
+
+.. list-table:: Descriptors in the head flit's data
+   :header-rows: 1
+
+   * - Kind
+     - Bits
+     - Field
+   * - WRITE
+     - 47:0, 55:48, 58:56, 60:59, 64:61
+     - ``addr``, ``len`` (beats in this packet minus 1), ``size``, ``burst``,
+       ``id``; other bits 0
+   * - READ
+     - same layout
+     - the AR fields
+   * - WRITE_RESP
+     - 3:0, 5:4
+     - ``bid``, ``bresp``
+   * - READ_RESP
+     - 3:0
+     - ``rid``; each body flit has ``rresp`` in side bits 1:0 and the beat
+       in ``data``
+
+Addresses and collectives
+-------------------------
+
+A unicast request finds its destination in its address: ``addr[43:40]`` is
+the destination column, ``addr[47:44]`` the destination row and
+``addr[39:0]`` the offset. The address is passed unchanged to the
+destination's ``axi_mst_`` port.
+
+A collective write carries its target in ``awuser``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``awuser`` bits
+     - Field
+   * - 3:0
+     - ``dst_x``
+   * - 7:4
+     - ``dst_y``
+   * - 11:8
+     - ``mask_x``
+   * - 15:12
+     - ``mask_y``
+   * - 19:16
+     - ``op`` (0 for an ordinary unicast write)
+
+A tile matches under a mask when its coordinate equals the header's in every
+bit that the mask does not cover and lies within ``MESH_BOUNDS``. For a
+column value *v* and mask *m*, the match set is Xset(*v*, *m*) = {*x* in 0 to
+``bound_x`` : (*x* & ~*m*) = (*v* & ~*m*)}, and Yset is the same for rows.
+For a reduction or barrier, every contributor builds the same header: ``src``
+= (``tile_x`` & ~``mask_x``, ``tile_y`` & ~``mask_y``), ``dst`` = the root.
+For unicast and multicast, ``src`` is this tile.
+
+Routing
+~~~~~~~
+
+A unicast packet from (tx, ty) to (dx, dy) leaves east if dx > tx, west if
+dx < tx, else north if dy > ty, south if dy < ty, else to the local output.
+Responses are unicast packets to the request's source.
+
+A multicast (op 1 or 13) at tile (tx, ty), with X = Xset(``dst_x``,
+``mask_x``) and Y = Yset(``dst_y``, ``mask_y``), goes to these outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrived on
+     - Outputs
+   * - local, west or east (moving in X)
+     - east if it did not arrive on east and some x in X is above tx; west
+       if it did not arrive on west and some x in X is below tx; and, if tx
+       is in X, north if some y in Y is above ty, south if some y in Y is
+       below ty, local if ty is in Y
+   * - south (moving north)
+     - north if some y in Y is above ty; local if ty is in Y
+   * - north (moving south)
+     - south if some y in Y is below ty; local if ty is in Y
+
+A reduction with root (dx, dy), Xc = Xset(``src_x``, ``mask_x``) and Yc =
+Yset(``src_y``, ``mask_y``) expects contributions at tile (tx, ty) on these
+inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Expected when
+   * - local
+     - tx is in Xc and ty is in Yc
+   * - west
+     - ty is in Yc, tx <= dx and some x in Xc is below tx
+   * - east
+     - ty is in Yc, tx >= dx and some x in Xc is above tx
+   * - south
+     - tx = dx, ty <= dy and some y in Yc is below ty
+   * - north
+     - tx = dx, ty >= dy and some y in Yc is above ty
+
+A reduction head is merged at a router when it is a WRITE with a reduce
+opcode (2 to 6, 8 to 12) and two or more inputs are expected there.
+Otherwise it is routed as a unicast packet toward the root. Merged results
+leave through the local input and are routed toward the root without being
+merged again at the same router.
+
+Link protocol
+-------------
+
+Each link carries two VCs, and each VC has 64 credits. After a core reset
+both ends of every link start with 64 credits per VC, because the reset is
+applied to the whole mesh at once. A sender may drive a flit on a VC only
+while it holds a credit for that VC, and it spends one credit per flit. The
+receiver pulses ``link_d_out_credit[vc]`` for one cycle for every flit that
+leaves its input queue. Several pulses in consecutive cycles return several
+credits. A flit sent without a credit is outside the protocol and may be
+lost.
+
+The output VC of a flit equals its input VC. After a head flit without
+``last`` is granted to an output on a VC, that output VC is locked to the
+packet until its ``last`` flit is granted.
+
+NI behaviour
+------------
+
+Requests from the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write (AW with its W beats) becomes one WRITE packet, and a read (AR)
+becomes one READ packet. Unicast packets are up to 257 flits. The response
+(B, or R with its beats) returns to the cluster with the request's original
+ID.
+
+A collective write (``awuser`` op not 0) is cut into packets of at most 31
+beats (32 flits with the head). Each packet's address advances by the beats
+before it, so collective bursts must use INCR. The NI behaves as follows for
+each kind of collective:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Collective
+     - Behaviour
+   * - multicast (op 1)
+     - Every packet is delivered to every matching tile and written there
+       with AW and W on ``axi_mst_``. Every destination returns its own B.
+       The source answers the cluster with one B after it has counted
+       (packets x matching tiles) responses, with the largest ``bresp`` seen.
+   * - reduction (op 2 to 6, 8 to 11)
+     - The NI returns B to the cluster as soon as the last flit is accepted
+       by the local input. At the root the merged result is written into
+       the cluster with AW and W, and its B is taken by the NI.
+   * - barrier (op 12)
+     - An AND reduction to the root. The root writes the result into the
+       cluster and then multicasts a release (op 13) to the contributor set
+       (``dst`` = the header's ``src``, same masks).
+   * - release (op 13)
+     - Written into the cluster at every target. Its B is taken by the NI,
+       and no response is sent.
+   * - reserved (op 7, 14, 15)
+     - Nothing is injected. The write is answered with SLVERR and
+       ``STATUS.NI_ERR`` is set.
+
+The data of a reduction is combined lane by lane: 8 INT32 or FP32 lanes, or
+16 BF16 lanes. Integer add wraps, and min and max are signed. Write strobes
+of reduction and barrier writes are ignored, because the NI sets every
+strobe. The merged head flit keeps the AW descriptor of one contribution,
+so every contributor must give the same address and length.
+
+Requests from the mesh
+~~~~~~~~~~~~~~~~~~~~~~
+
+Write packets are issued on ``axi_mst_`` as AW and W, and read packets as
+AR. The NI keeps up to 16 requests outstanding on ``axi_mst_`` and returns
+each B or R packet to its source with the original ID. The ejection buffer
+holds 6 flits per VC. Its space is guaranteed by the local output's credits,
+so the router never drops a flit at the ejection.
+
+Reductions and the table
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every open-reduction entry holds one flit position of one reduction. The
+table has 64 entries. A contribution that finds the table full waits at its
+input and sets ``STATUS.TABLE_FULL``. *n* contributions to one flit position
+cost *n* - 1 operations, and the reduction unit issues one operation per
+cycle, so *n* flows give one merged flit every *n* - 1 cycles.
+
+Registers
+---------
+
+The registers are 32 bits wide at byte addresses on the AXI4-Lite port. They
+live in the core domain and are reset by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``VERSION``
+     - RO
+     - 0x0001_0000
+     - version of the block
+   * - 0x004
+     - ``TILE``
+     - RO
+     - straps
+     - [3:0] ``tile_x``, [7:4] ``tile_y``, other bits 0
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0x0000_0001
+     - [0] ``COUNT_EN``: the event counters count while it is 1
+   * - 0x00C
+     - ``STATUS``
+     - RW1C
+     - 0
+     - [0] ``TABLE_FULL``, [1] reserved (see below), [2] ``NI_ERR``
+   * - 0x010
+     - ``MESH_BOUNDS``
+     - RW
+     - 0x0000_0F0F
+     - [3:0] ``bound_x``, [11:8] ``bound_y``: the largest valid column and
+       row
+   * - 0x100 to 0x110
+     - ``FLITS_N``, ``FLITS_E``, ``FLITS_S``, ``FLITS_W``, ``FLITS_L``
+     - RW
+     - 0
+     - flits that left each output
+   * - 0x114
+     - ``MCAST_GRANTS``
+     - RW
+     - 0
+     - multicast flits granted
+   * - 0x118
+     - ``RED_OPS``
+     - RW
+     - 0
+     - reduction operations issued
+   * - 0x11C
+     - ``RED_RESULTS``
+     - RW
+     - 0
+     - merged result flits sent
+   * - 0x120
+     - ``TABLE_FULL_CYCLES``
+     - RW
+     - 0
+     - cycles in which a contribution waited for a free entry
+   * - 0x124
+     - ``AXI_AW``
+     - RW
+     - 0
+     - AW transfers accepted on ``axi_slv_``
+   * - 0x128
+     - ``AXI_AR``
+     - RW
+     - 0
+     - AR transfers accepted on ``axi_slv_``
+
+The counters wrap at 2^32. A write loads the written value. Any other
+address reads 0 with SLVERR, and a write to it is ignored with SLVERR.
+Writes to read-only registers are ignored with OKAY.
+
+STATUS bits
+~~~~~~~~~~~
+
+Each bit is sticky and cleared by writing 1 to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+     - What it tells you
+   * - 0
+     - ``TABLE_FULL``
+     - a contribution waited for a free table entry
+     - Software broke the bound on open reductions, or a contributor did
+       not contribute. The waiting contribution goes on once an entry
+       frees, but with the bound broken the mesh can deadlock.
+   * - 1
+     - reserved, reads 0
+     - (revision A+B) a collective entering from the local port has a mask
+       that reaches beyond ``MESH_BOUNDS``
+     - Tiles beyond the bounds were never targeted. Routing is unchanged.
+   * - 2
+     - ``NI_ERR``
+     - the NI saw a reserved opcode
+     - The request was answered with SLVERR and nothing was injected.
+
+A mask reaches beyond the bounds when Xset or Yset computed without the
+bound contains a coordinate above ``bound_x`` or ``bound_y``.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Difference from the base
+   * - base
+     - A multicast flit is granted when every target output holds one
+       credit on its VC. ``STATUS`` bit 1 reads 0.
+   * - ``eco_a``
+     - A multicast flit is granted only when every target output holds two
+       credits on its VC.
+   * - ``eco_ab``
+     - As ``eco_a``, and ``STATUS`` bit 1 is the sticky mask-beyond-bounds
+       flag.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - two inputs, one output, one VC
+     - Round robin per output among the heads. A granted packet keeps the
+       output VC until its last flit.
+   * - two VCs of one input
+     - The input offers one VC per cycle and alternates whenever its offer
+       was not granted.
+   * - two multicasts with overlapping outputs
+     - The older one is granted first, and at equal age the rotating
+       multicast pointer decides. Every output uses the same order.
+   * - multicast against unicast heads
+     - A multicast head that holds a credit on each of its outputs and
+       waits only for output locks keeps new single-output heads off those
+       outputs. Otherwise the order is free.
+   * - NI requests and merged results at the local input
+     - Round robin at packet boundaries. A result packet waits for the NI's
+       packet in progress, and the reverse.
+   * - contributions to one table entry
+     - Combined in the order in which the pick takes them. The order is
+       free. Integer results do not depend on it. FP32 and BF16 add results
+       can differ in rounding from one order to another, so a testbench must
+       accept any order (or use values whose sums are exact). The merged AW
+       descriptor is the one of the first contribution taken.
+   * - two writes from different sources to one address
+     - The order is free.
+   * - two requests with one AXI ID to two destinations
+     - The second waits (``awready`` or ``arready`` low) until every
+       response of that ID from the other destination has returned. AW IDs
+       and AR IDs are tracked separately. Requests with one ID to one
+       destination keep their order.
+   * - AXI4-Lite write to a counter in the cycle of an increment
+     - The written value is loaded, and that cycle's increment is lost.
+   * - ``STATUS`` set and write-1-to-clear in the same cycle
+     - The bit stays set, so no event is lost.
+   * - AXI4-Lite write to ``MESH_BOUNDS`` while packets are in flight
+     - Route computations from the next cycle use the new bounds. Software
+       must change the bounds only while no collective is in flight.
+
+Resets
+------
+
+Each reset input has a two-flop synchronizer in its own clock domain.
+Below, edge R is the first ``clk_core`` rising edge at which the first
+synchronizer flop samples ``rst_core_n`` high, and edge C is the first
+``clk_cfg`` rising edge at which ``rst_cfg_n`` is sampled high. Internal
+reset is released after edge R+1 (or C+1), so flops with a synchronous reset
+leave reset at edge R+2 (or C+2).
+
+A core reset alone (with ``clk_cfg`` logic running) drops every flit, open
+reduction, outstanding AXI transaction and offload operation in the block,
+and resets the configuration registers, ``STATUS`` and the counters. The
+cluster's side of ``axi_slv_``, ``axi_mst_`` and ``fpu_`` must be reset by the
+same ``rst_core_n``, and the whole mesh must be reset at once, so no burst,
+operation or credit crosses the reset. While the core reset is active, the
+AXI4-Lite port holds ``awready``, ``wready`` and ``arready`` low. A transfer
+accepted before the core reset completes after the core reset ends. The tile
+coordinate comes from the straps, so routing is correct from the first cycle
+after reset.
+
+A cfg reset alone abandons the AXI4-Lite transfer in progress and leaves
+routing, configuration, ``STATUS`` and the counters unchanged. The core
+side ignores any toggle change that the cfg reset causes.
+
+No port accepts a transfer while the logic behind it is in reset. The first
+accepted transfer after each reset is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - After a core reset
+     - After a cfg reset
+   * - ``link_d_in_*`` (flit)
+     - the flit presented in the cycle that ends at edge R+2
+     - every cycle (not affected)
+   * - ``link_d_in_credit``
+     - pulses from the cycle that ends at edge R+2
+     - every cycle (not affected)
+   * - ``axi_slv_`` AW, W, AR
+     - to be measured (``awready``, ``wready`` and ``arready`` are low
+       through edge R+2)
+     - not affected
+   * - ``axi_mst_`` B, R
+     - to be measured (``bready`` and ``rready`` are low through edge R+2)
+     - not affected
+   * - ``fpu_rsp_valid``
+     - only responses to requests issued after edge R+2 are taken
+     - not affected
+   * - ``cfg_`` AW, W, AR
+     - to be measured (ready signals are low while the core reset is
+       active)
+     - to be measured (ready signals are low through ``clk_cfg`` edge C+2)
+
+A neighbor releases its reset in the same cycle, and the earliest flit it
+can send leaves its output register several cycles after that, so no flit
+reaches a link input before the input leaves reset.
+
+Software bounds
+---------------
+
+The base revision ships without the ECO A grant rule. The mesh is free of
+deadlock only while software keeps these bounds:
+
+* At every router, the open reductions, each counted by its length in
+  flits, sum to at most 64.
+* Multicast, reduction, barrier and release packets are at most 32 flits.
+  The NI keeps this bound by cutting bursts into packets of 31 beats.
+* Every tile of a reduction's contributor set contributes every flit of the
+  reduction, with the same header, address and length.
+* A collective's masks stay within ``MESH_BOUNDS``.
+
+``STATUS.TABLE_FULL`` and ``TABLE_FULL_CYCLES`` show a breach of the first
+and third bounds, and in revision A+B ``STATUS`` bit 1 shows a breach of the
+last.

@@ -1,0 +1,574 @@
+Arles-RTR block specification
+=============================
+
+Arles-RTR is the network block of one tile in a 16x16 mesh of an ML training
+accelerator. It contains a five-port router (north, east, south, west and
+local), the network interface (NI) between the router and the cluster's AXI4
+ports, a reduction unit with its own integer unit and an offload port to the
+cluster's SIMD FPUs, and an AXI4-Lite register block. The block is built on
+ASAP7 at 1.06 GHz as one flat level, ``arles_rtr``. It has about 50,000
+cells and 14 SRAM macros.
+
+The router moves 256-bit flits with a 28-bit header over credit-based links
+with two virtual channels (VCs), at one flit per port per cycle. A multicast
+flit is forked to every matching output at once, and converging reduction
+flits are merged on their way to the root. Ports, flit fields, registers and
+the outcome of every conflict are given in the Arles-RTR interface
+specification. This document describes how the block is built and why it is
+sized as it is.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk_core``
+     - input port
+     - 0.943 ns (1.06 GHz)
+     - router, NI, reduction unit, SRAMs, configuration registers and counters
+   * - ``clk_cfg``
+     - input port, ``clk_core`` divided by 2 in the cluster
+     - 1.886 ns (530 MHz)
+     - AXI4-Lite protocol logic only
+
+``clk_cfg`` is declared as a clock generated from ``clk_core`` (divide by 2)
+on its own port, so every path between the two domains is timed as a
+synchronous path and no synchronizer sits between them. The cluster must
+deliver both clocks edge aligned at the pins. The AXI4-Lite side holds only
+the handshake, the address and data holding registers and a request toggle.
+The core side samples the toggle once per ``clk_cfg`` cycle, performs the
+access and returns an acknowledge toggle with the read data held.
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous, active-low inputs. Each
+passes a two-flop synchronizer wrapper in its own domain. Every other flop
+has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+What each reset does alone, and the first cycle at which each port accepts a
+transfer afterwards, are given in the interface specification.
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
+and both clocks run at 10 ns (100 MHz). Capture uses the ``func``
+constraints. The design has full scan in 16 chains, split by clock domain,
+with SDFH flops. Clock gates are ICG cells behind the ``clock_gate`` wrapper,
+with the test enable on ``scan_en``. At the planning estimate of 12,400 scan
+flops, a chain holds about 775 flops, so one load takes 7.8 us at 100 MHz.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Input queue (north, east, south, west)
+     - link input register, route compute, data queue in two 64x256 macros,
+       header queue in one 128x64 two-port macro, two header registers per VC
+   * - Local input
+     - NI injection registers and merged reduction results, round robin at
+       packet boundaries
+   * - Switch allocator
+     - one offered VC per input, round-robin arbitration per output, credit
+       counters, output-VC locks, all-or-nothing multicast grants
+   * - Crossbar and outputs
+     - five 290-bit five-way selects, output registers beside each link's pins
+   * - Reduction unit
+     - pick-and-match loop, 64-entry open-reduction table, partial sums in two
+       64x256 macros, integer unit with ``INT_LANES`` 32-bit lanes, offload
+       registers, issue delay line
+   * - NI
+     - AXI4 slave to flits, flits to AXI4 master with a 16-entry outstanding
+       table, ejection buffer of 6 flits per VC, barrier release
+   * - Registers
+     - AXI4-Lite slave on ``clk_cfg``, configuration, status and event
+       counters on ``clk_core``
+
+Switching is wormhole per VC, and a flit leaves on the VC it arrived on. VC0
+carries requests (writes with their data, reads, multicast writes, reduction
+contributions and barrier arrivals). VC1 carries responses (B, R and the
+per-destination B of a multicast). Because a response never waits for a
+request, and every interface always takes responses, the two message classes
+cannot block each other. Each link advertises 64 credits per VC, and a credit
+returns when a flit leaves the input queue.
+
+Routing
+~~~~~~~
+
+Routing is dimension ordered, X first. A unicast packet goes east or west
+until its column matches, then north or south, then to the local output. A
+multicast forks at each router to every output behind which a matching tile
+lies, and to the local output when this tile matches. A flit that travels in
+Y never turns back to X. The exact fork and expected-input rules are given in
+the interface specification.
+
+A multicast flit is granted only when it wins all its outputs in the same
+cycle, each with a credit on its VC and the output VC free or locked to it.
+All outputs of a router rank competing multicasts by one shared order (age,
+then one rotating multicast pointer), so two multicasts with overlapping
+targets can never each hold part of what the other needs. A multicast head
+that holds a credit on each of its outputs and waits only for output locks
+keeps new single-output heads off those outputs until it is granted. The
+reservation is limited to that case because a wider one deadlocks (see
+`Protocol model results`_).
+
+A reduction's contributors are the tiles that match ``src`` under the masks,
+and its root is ``dst``. At every router the expected inputs of a reduction
+follow from the same X-first rule that the contributions follow, so a router
+knows how many flows it merges without any set-up message.
+
+Pipeline
+~~~~~~~~
+
+With no contention a head flit takes five cycles from input pin to output
+pin. The limit is six. The sixth cycle is kept in reserve for a path that a
+placed timing report shows to need it, and the decision is recorded in the
+run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - The link input register captures the flit.
+   * - 2
+     - The flit is written to a data bank. Its header and route go to the
+       header macro, or straight into the header register of an empty VC.
+   * - 3
+     - Allocation. Each input offers one VC, the switch allocator or the
+       reduction pick grants it, and the grant and read address are
+       registered.
+   * - 4
+     - The data macro is read at the registered address.
+   * - 5
+     - The read data passes the crossbar into the output register beside the
+       output pins.
+
+An input alternates between its VCs in every cycle in which its offer was
+not granted, so a VC whose output is blocked cannot stall the other VC. Two
+header registers per VC let the same VC win in every cycle.
+
+Input queue banks
+~~~~~~~~~~~~~~~~~
+
+The two data macros of an input form one pool of 128 slots shared by both
+VCs. In each cycle at most one bank is read and the other is written. The
+read is fixed one cycle ahead by allocation, so the write side knows which
+bank is free before the cycle starts. The arriving flit goes to the lowest
+free row of the bank that is not read.
+
+A VC may hold at most 32 flits in one bank. Because a VC has 64 credits, one
+bank always has room for a flit that arrives, but it may be the bank that is
+being read. Such a flit is placed in a one-flit staging register with a row
+reserved in the other bank. The staging rule is:
+
+* The staged flit has priority on the write port in the next cycle.
+* In the cycle in which the staging register is loaded, allocation already
+  keeps the next read off the bank of the staged flit, so the staged flit is
+  always written in the next cycle.
+* An arriving flit that finds the write port taken by the staged flit takes
+  the staging register as it empties.
+
+The pipeline model shows why allocation must react in the same cycle. If it
+leaves the bank unread only from the following cycle, the bank can be read
+twice in a row while the staging register is full, and the next flit of the
+same VC is lost.
+
+The header macro keeps VC0 in rows 0 to 63 and VC1 in rows 64 to 127, one row
+per credit. An entry holds the side field, the slot number, the route, the
+expected inputs and the reduce, head and last bits. Flits of one VC are read
+in the order of the header queue, whichever bank they are in.
+
+Reduction unit
+~~~~~~~~~~~~~~
+
+An open-reduction entry holds one flit position of one reduction, keyed by
+the header and the flit's index in its packet. The pick issues at most one
+operation per cycle, matches it to its entry and updates the entry, all in
+one cycle, because its next pick depends on that entry. An operation is
+either the first two contributions of an entry, taken from two inputs
+through two 256-bit five-way selects, or one contribution with the stored
+partial sum. A contribution is stored without an operation only when no
+partner is offered. So *n* flows cost *n* - 1 operations and give one result
+flit every *n* - 1 cycles. The NI's head flit is offered to the pick like any
+input, and merged results take the crossbar's local slot.
+
+Every entry has a row in both partial-sum macros. All partial-sum writes
+(stores, integer results and FPU results) pass one write stage at a fixed
+offset from their pick, aligned with the FPU's return. Each cycle therefore
+has at most one read and one write, and the write goes to the bank that is
+not read in that cycle. The offset follows from the offload path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the pick
+     - Step
+   * - 0
+     - pick, match and entry update
+   * - 1
+     - partial-sum read (when the operation uses the stored partial)
+   * - 2
+     - operands from the input queues and the partial-sum macro reach the
+       offload registers
+   * - 3
+     - ``fpu_req_valid`` and the operands at the pins
+   * - 3 + ``FPU_LATENCY``
+     - ``fpu_rsp_valid`` at the pins (7 at the default latency of 4)
+   * - 4 + ``FPU_LATENCY``
+     - partial-sum write, for every kind of operation (8 by default)
+
+An entry stays busy from its pick until its write. A response on
+``fpu_rsp_valid`` is taken only in the cycle that the issue delay line
+expects, so responses to requests issued before a reset are dropped. When
+the entry's received inputs equal its expected inputs, the finished result
+is read back through the pick's slot (the pick issues no operation in that
+cycle) and sent toward the root as part of one packet, in index order and
+head first. At 8 lanes the integer unit takes one flit per cycle, and at 4
+lanes one flit per two cycles.
+
+A contribution that finds the table full waits and sets the sticky
+``STATUS.TABLE_FULL`` bit. The table has 64 entries, so software must keep
+the number of open reductions times their length in flits at or below 64 at
+every router.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_in_{n,e,s,w}.u_data_bank{0,1}``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - data queues, 8 macros
+   * - ``u_in_{n,e,s,w}.u_hdr``
+     - ``fakeregfile_128x64``, two-port
+     - 8.36 x 33.6
+     - header queues, 4 macros
+   * - ``u_red.u_psum_bank{0,1}``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - partial sums, 2 macros
+
+Each macro sits behind a wrapper with its own behavioral model, because the
+kit ships none that matches. The macros' Liberty is a typical view only, so
+they carry a 10% derate, and every figure that rests on them is an estimate.
+The read clock-to-output delay is 218 ps before derate and 240 ps after.
+
+The sizes follow from the link protocol:
+
+* 64 credits per VC and two VCs need 128 flit slots per input, which is two
+  64-row data macros.
+* With at most 32 flits of a VC in one bank, the 64 credits of a VC always
+  fit in the two banks together.
+* The header macro has one row per credit (128 rows).
+* The partial-sum macros have one row per table entry (64), so every entry
+  owns a row in both banks.
+
+Floorplan
+---------
+
+The core area is the synthesized standard-cell area plus the macro area,
+divided by the starting utilization of 0.46. The macro area is 10 x 33.25 x
+46.8 um plus 4 x 8.36 x 33.6 um, about 16,700 um2. At the planning estimate
+of 7,900 um2 of cells the core is (7,900 + 16,700) / 0.46, about 53,500 um2,
+which is 283 x 189 um at 1.5:1. The outline is recomputed from the first
+synthesis and fixed at RTL freeze.
+
+The south edge faces the cluster and carries about 2,930 signal pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - ``axi_slv_``
+     - 718
+   * - ``axi_mst_``
+     - 698
+   * - ``fpu_``
+     - 773
+   * - ``link_s_``
+     - 586
+   * - ``cfg_``
+     - 106
+   * - ``scan_``, ``tile_``, clocks and resets
+     - 45
+
+A 283 um edge holds about 3,900 M3 slots and 2,950 M5 slots at two tracks
+apart, about 6,900 in all, so the north and south pins use the vertical
+layers M3 and M5. The east and west pins (586 per link) use the horizontal
+layers, M4 outside the span of the macro stack and M6 anywhere.
+
+Macro pins lie on one long side, so every macro faces its pins toward its
+own logic (orientation R0 or MY only). The east and west queues are vertical
+stacks flush with their edge, the two macros abutted on their short sides,
+pins toward the center. The north queue pair stands about 7 um in from the
+north edge as [MY macro, 25 um channel, R0 macro], with its logic in the
+channel and its link registers in the band above. The south queue pair and
+the partial-sum pair form two such cells side by side above a 35 um band
+along the south edge, the partial sums to the west. The band holds the NI,
+the offload registers, the AXI4-Lite block and the south link registers, and
+has no macro. The crossbar and the switch allocator sit in the center. Each
+header macro sits inside its queue's logic area, clear of the macro
+channels. The reduction unit gets a placement region of about 3,900 um2
+directly above the partial-sum pair, which holds the table, the pick and the
+match together. Channels between macros are at least 10 um, to leave room
+for hold buffers at the macro pins.
+
+The south pin order, west to east, is ``fpu_``, ``axi_mst_``, clocks,
+resets, ``cfg_`` and ``scan_``, ``axi_slv_``, ``link_s_``. It is kept in a
+pin-order file that the floorplan script reads and that is handed off.
+
+M1 to M7 carry signals and M8 and M9 carry power. One third of the M7 tracks
+is reserved, as vertical stripes of routing blockage, for tile buses that
+cross the block. No wire or via of the block enters a reserved stripe. The
+power grid is M1 and M2 rails joined by stacked vias to an M8 and M9 mesh,
+with its block pins on M9. Static IR drop is judged at the workload's power,
+which includes each macro's Liberty power (about 4.7 mW per data macro and
+5.8 mW per header macro), with 3 mW per 64x256 macro and 1 mW per 128x64
+macro added on top. The grid pitch is sized for that sum, with a strap of
+each net across every header macro.
+
+``clk_core`` enters at the middle of the south edge. The SRAM clock pins hang
+on the register tree. Clock wires use M5 to M7 with a double-width,
+double-spacing rule on the trunk.
+
+Timing budgets
+--------------
+
+At the slow corner the usable cycle is 943 ps less 30 ps of uncertainty and
+about 45 ps of 5% OCV, which leaves 868 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Margin
+   * - data macro read, crossbar, output register
+     - 240 ps macro, 260 ps wire over about 250 um, 70 ps select, 25 ps
+       setup (595 ps)
+     - 273 ps
+   * - header registers, allocation, grant and read address registers
+     - 550 ps of logic
+     - 318 ps for clock-to-output, setup and wire
+   * - reduction pick, match and entry update
+     - one cycle, state in flops beside the arbiter
+     - tightest loop, set by placement
+   * - queue read data, five-way select, offload register
+     - 240 ps macro, 180 ps wire, 70 ps select (490 ps)
+     - 378 ps
+   * - port register to or from a mesh pin
+     - 943 - 470 - 30 = 443 ps
+     - link registers within about 30 um of their pins
+
+The cluster ports have 943 - 380 - 30 = 533 ps inside the block, and the
+AXI4-Lite port has 1,886 - 755 - 30 = 1,101 ps.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (plan)
+   * - Input queues
+     - 8,800
+   * - Crossbar and outputs
+     - 6,000
+   * - Switch allocator
+     - 3,000
+   * - Reduction unit (integer unit about 3,200 at 8 lanes)
+     - 11,000
+   * - NI
+     - 11,000
+   * - Registers
+     - 2,500
+   * - Route compute
+     - 1,000
+   * - Buffers, clock tree and scan (about 15%)
+     - 6,700
+   * - Total
+     - about 50,000
+
+``INT_LANES`` (4 to 8, planned 8) is set after the first synthesis to come
+nearest 50,000 cells.
+
+Throughput
+----------
+
+Every port moves one flit per cycle when its output has credits. The local
+output's credit loop is 5 to 6 cycles, so the ejection buffer holds 6 flits
+per VC (the counted loop plus one) to keep one flit per cycle flowing into
+the cluster. A reduction of *n* flows gives one flit every *n* - 1 cycles,
+because the offload port takes one operand pair per cycle. A five-flow FP32
+reduction therefore gives one flit per four cycles, which is the reference
+(100%) of the ``reduce_throughput_pct`` figure. With ``INT_LANES`` = 4 an
+integer reduction gives at most one flit per two cycles.
+
+Software bounds
+---------------
+
+The base revision is deadlock free only while software keeps these bounds.
+The interface specification repeats them with the registers that report a
+breach.
+
+* The open reductions at any router, each counted by its length in flits,
+  sum to at most 64.
+* Multicast, reduction, barrier and release packets are at most 32 flits
+  (head and 31 beats), half of a VC's credits. The NI cuts longer bursts.
+* Every tile of a reduction's contributor set contributes every flit of the
+  reduction, with the same header and length. A missing contribution keeps
+  its entries open.
+* A collective's masks stay within ``MESH_BOUNDS``.
+
+Protocol model results
+----------------------
+
+The message protocol and the pipelines were model-checked with Murphi
+(``make -C model``, run by the Rumur checker) before the RTL was written.
+Both models are small and scaled down. The message model has a 2x2 mesh with
+2 credits per VC, a 2-entry reduction table, 2 ejection slots per VC and one
+outstanding response per interface. Tiles (0,0) and (1,1) multicast to all
+four tiles, all four tiles reduce to (0,0), and tile (0,1) writes 3 flits to
+(1,0) while (1,0) reads 2 beats from (0,1). A message that a state does not
+expect is an error. The model checks credit and output-VC ownership, the
+data (the contributors merged into every result, the targets of every
+multicast), per-VC order and deadlock. The pipeline model runs cycle by
+cycle, with 2 rows per VC per bank, 4 credits per VC and a 3-entry table of
+mixed INT32 and FP32 entries with 3 flows each. It checks the bank accesses
+in every cycle, lost and reordered flits, and lost or stale partial sums.
+
+Each run below sets a few constants of its model. The state counts are from
+one run of ``make -C model`` on 15 threads. Runs that stop at an error stop
+early, so their counts vary from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Verdict
+     - States
+   * - ``crossing_long``
+     - two multicasts over all four tiles from opposite corners, one 3-flit
+       packet each (longer than the credits)
+     - deadlock
+     - 9,965
+   * - ``crossing_cut``
+     - the same 3-flit bursts cut into 1-flit packets (half the credits)
+     - pass
+     - 5,280
+   * - ``crossing_full``
+     - the same bursts cut into packets of 2 flits and 1 flit (packets equal
+       to the credits)
+     - pass
+     - 3,657
+   * - ``crossing_reserve_any``
+     - as ``crossing_cut``, with a waiting multicast reserving its outputs
+       whatever it waits for
+     - deadlock
+     - 4,209
+   * - ``crossing_unicast``
+     - 1-flit crossing multicasts with the unicast write and read
+     - pass
+     - 105,284
+   * - ``mcast_responses``
+     - 1-flit crossing multicasts with every destination's B counted at the
+       source
+     - pass
+     - 388,652
+   * - ``reduce_over``
+     - two 2-flit reductions meeting the root in opposite orders, 2-entry
+       table (4 flit positions open)
+     - deadlock
+     - 28,939
+   * - ``reduce_within``
+     - two 1-flit reductions in opposite orders (2 open), with the unicast
+       write and read
+     - pass
+     - 2,052,744
+   * - ``mixed``, ``mixed_eco_a``
+     - both multicasts and both reductions together, base and ECO A grant
+       rule
+     - pass
+     - 132,592
+   * - ``queue``
+     - input queue banks with the staging rule of this specification
+     - pass
+     - 996,811
+   * - ``queue_staging_late``
+     - allocation avoids the staged bank only from the cycle after
+     - flit lost
+     - 14,246
+   * - ``reduce``, ``reduce_lanes4``
+     - mixed INT32 and FP32 operations, aligned writes, 8 and 4 lanes
+     - pass
+     - 129,259 and 114,497
+   * - ``reduce_unaligned``
+     - stores and integer results written at their own latency
+     - two writes in one cycle
+     - 101
+
+Every run takes less than two minutes. ``make -C model`` takes about five
+minutes in all, most of it compiling the verifiers.
+
+The models found these faults, and the plan was settled as follows:
+
+* A multicast packet that does not fit in the next input queue deadlocks
+  with a crossing multicast. Each one holds the local output of one tile and
+  waits for credits behind the other. Packets of at most half the credits
+  pass, and so do packets equal to the credits, so the 32-flit limit keeps a
+  margin of a full packet. The 32-flit software rule avoids this deadlock
+  under the base grant rule. The ECO A rule (two credits per fork target)
+  made no difference at this size, and with the software bounds kept no
+  deadlock was found under the base rule.
+* Two reductions that hold more flit positions than the table has entries
+  deadlock when they reach a router in opposite orders. With open reductions
+  times length within the table size, they pass.
+* A waiting multicast that reserved its outputs against single-output heads
+  while it also waited for credits closed a cycle through two routers. Each
+  multicast's reservation blocked the flits that the other multicast's
+  credits waited for. The reservation now applies only while the multicast
+  holds every credit it needs.
+* The input queue's staging register lost a flit when allocation reacted one
+  cycle late. Allocation now keeps the staged flit's bank unread from the
+  cycle in which the flit is staged.
+* Partial-sum writes at their own latency collide. With every write at the
+  fixed offset of ``FPU_LATENCY`` + 4 cycles after the pick, no bank sees two
+  accesses in a cycle and no result is lost.
+
+The models also settled points that the plan left open. Finished reduction
+results are read back through the pick's slot, so the one read per cycle
+holds. The local input's request VC alternates between the NI and the
+reduction results at packet boundaries only, and a result packet waits for
+the NI's packet in progress. A response is taken by the interface whenever
+it arrives.
+
+What the models leave out:
+
+* Barriers and their release multicast. A barrier is a reduction followed by
+  a multicast, and each is checked on its own.
+* AXI4 ID ordering, more than one outstanding response per interface, and
+  resets.
+* All three traffic groups at once. Multicasts, reductions and unicast
+  traffic together passed ten million states without finishing in five
+  minutes, so the runs combine unicast traffic with each collective
+  separately.
+* The multicast B responses, except in ``mcast_responses``. They travel on
+  VC1, which every interface always takes.
+* The link and credit timing. Credits return in the same step in which the
+  flit leaves the queue, and an interface takes a flit that needs no
+  response slot as it arrives. Both find every deadlock that a later step
+  finds, because more credits and earlier delivery never disable a grant.
