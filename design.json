@@ -17,7 +17,6 @@
     "rtl/ni_outstanding.sv",
     "rtl/ni_read.sv",
     "rtl/ni_respond.sv",
-    "rtl/ni_skid.sv",
     "rtl/ni_target.sv",
     "rtl/ni_write.sv",
     "rtl/output_stage.sv",

@@ -2,7 +2,7 @@
 module arles_rtr
   import arles_pkg::*;
 #(
-  parameter int INT_LANES = 8,
+  parameter int INT_LANES = 4,
   parameter int FPU_LATENCY = 4
 ) (
   input  logic         clk_core,

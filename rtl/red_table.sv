@@ -1,0 +1,753 @@
+// Reduction table and pick
+module red_table
+  import arles_pkg::*;
+#(
+  parameter int INT_LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [4:0]            off_valid,
+  input  logic [4:0]            off_reduce,
+  input  logic [4:0]            off_last,
+  input  logic [4:0][HDR_W-1:0] off_header,
+  input  logic [4:0][4:0]       off_index,
+  input  logic [4:0][4:0]       off_expect,
+  output logic [4:0]            red_gnt,
+  input  logic                  result_space,
+  input  logic                  write_valid,
+  input  logic [5:0]            write_entry,
+  input  logic                  write_bank,
+  output logic                  issue_valid,
+  output logic                  issue_fpu,
+  output logic [2:0]            issue_function,
+  output logic [4:0]            issue_first,
+  output logic [4:0]            issue_second,
+  output logic                  issue_partial,
+  output logic [5:0]            issue_entry,
+  output logic                  read_valid,
+  output logic                  read_bank,
+  output logic [5:0]            read_entry,
+  output logic                  read_result,
+  output logic                  issue_head,
+  output logic                  read_head,
+  output logic                  read_last,
+  output logic                  evt_table_full,
+  output logic                  evt_op
+);
+
+  localparam int ENTRIES = 64;
+
+  // integer unit functions
+  localparam logic [2:0] FUNCTION_FIRST = 3'd0;
+  localparam logic [2:0] FUNCTION_ADD = 3'd1;
+  localparam logic [2:0] FUNCTION_MIN = 3'd2;
+  localparam logic [2:0] FUNCTION_MAX = 3'd3;
+  localparam logic [2:0] FUNCTION_AND = 3'd4;
+  localparam logic [2:0] FUNCTION_OR = 3'd5;
+
+  // lowest set bit of a five-bit request
+  function automatic logic [4:0] lowest5(input logic [4:0] request);
+    logic [4:0] below;
+    below[0] = 1'b0;
+    for (int k = 1; k < 5; k++) begin
+      below[k] = below[k-1] | request[k-1];
+    end
+    return request & ~below;
+  endfunction
+
+  // round robin from the position held in mask
+  function automatic logic [4:0] rotate5(input logic [4:0] request, input logic [4:0] mask);
+    logic [4:0] upper;
+    upper = request & mask;
+    return (|upper) ? lowest5(upper) : lowest5(request);
+  endfunction
+
+  // number of the lowest set bit of eight, seven when none below it is set
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [2:0] lowest8(input logic [7:0] vector);
+    logic [2:0] number;
+    logic [2:0] half;
+    number[2] = ~|vector[3:0];
+    half = number[2] ? vector[6:4] : vector[2:0];
+    number[1] = ~|half[1:0];
+    number[0] = number[1] ? ~half[2] : ~half[0];
+    return number;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // number of the lowest set bit of an entry vector, in groups of eight
+  function automatic logic [5:0] lowest64(input logic [ENTRIES-1:0] vector);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_low;
+    logic [2:0]      group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |vector[g*8 +: 8];
+      group_low[g] = lowest8(vector[g*8 +: 8]);
+    end
+    group = lowest8(group_any);
+    return {group, group_low[group]};
+  endfunction
+
+  // number of the highest set bit, as the lowest of the reversed vector
+  function automatic logic [5:0] highest64(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] reversed;
+    for (int k = 0; k < ENTRIES; k++) begin
+      reversed[k] = vector[ENTRIES-1-k];
+    end
+    return ~lowest64(reversed);
+  endfunction
+
+  // number of a one-hot entry
+  function automatic logic [5:0] encode64(input logic [ENTRIES-1:0] onehot);
+    logic [5:0] number;
+    number = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (onehot[k]) begin
+        number = number | 6'(k);
+      end
+    end
+    return number;
+  endfunction
+
+  // table
+  logic [ENTRIES-1:0]            entry_valid;
+  logic [ENTRIES-1:0]            entry_head;
+  logic [ENTRIES-1:0]            entry_last;
+  logic [ENTRIES-1:0]            entry_busy;
+  logic [ENTRIES-1:0]            entry_bank;
+  logic [ENTRIES-1:0]            entry_complete;
+  logic [ENTRIES-1:0]            entry_sent;
+  logic [ENTRIES-1:0]            entry_link_valid;
+  logic [ENTRIES-1:0][HDR_W-1:0] entry_header;
+  logic [ENTRIES-1:0][4:0]       entry_received;
+  logic [ENTRIES-1:0][5:0]       entry_link;
+
+  // per-input packet trackers
+  logic [4:0]      track_valid;
+  logic [4:0]      track_found;
+  logic [4:0]      track_ready;
+  logic [4:0][4:0] track_index;
+  logic [4:0][5:0] track_previous;
+  logic [4:0][5:0] track_pointer;
+
+  // free entry, result sender and round robin state
+  logic       free_valid;
+  logic [5:0] free_entry;
+  logic       sender_active;
+  logic [5:0] sender_entry;
+  logic [4:0] pick_mask;
+  logic [4:0] lookup_mask;
+  logic       op_hold;
+
+  // head lookup stage registers
+  logic             lookup_valid;
+  logic [4:0]       lookup_input;
+  logic [HDR_W-1:0] lookup_header;
+  logic [4:0]       lookup_waiting;
+  logic [4:0][4:0]  head_same;
+
+  // offers against trackers
+  // A valid tracker always matches the next reduction offer of its input, because it is
+  // cleared on the last flit, so the offered index is not compared in the pick.
+  logic [4:0]              offered;
+  logic [4:0]              offer_head;
+  logic [4:0]              tracked;
+  logic [4:0]              partial_request;
+  logic [4:0]              pending;
+  logic [4:0]              lookup_request;
+  logic [4:0]              pointer_idle;
+  logic [4:0][ENTRIES-1:0] pointer_onehot;
+  logic [4:0][ENTRIES-1:0] previous_onehot;
+  logic [4:0][4:0]         same_pointer;
+  logic [4:0][4:0]         same_previous;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      offered[i] = off_valid[i] & off_reduce[i];
+      offer_head[i] = off_index[i] == 5'd0;
+      tracked[i] = offered[i] & track_valid[i];
+      partial_request[i] = tracked[i] & track_found[i] & track_ready[i];
+      pending[i] = tracked[i] & ~track_found[i];
+      lookup_request[i] = offered[i] & ~track_valid[i] & offer_head[i];
+      pointer_idle[i] = ~entry_busy[track_pointer[i]] | (write_valid & (write_entry == track_pointer[i]));
+      for (int e = 0; e < ENTRIES; e++) begin
+        pointer_onehot[i][e] = track_pointer[i] == 6'(e);
+        previous_onehot[i][e] = track_previous[i] == 6'(e);
+      end
+      for (int j = 0; j < 5; j++) begin
+        same_pointer[i][j] = track_pointer[i] == track_pointer[j];
+        same_previous[i][j] = track_previous[i] == track_previous[j];
+      end
+    end
+  end
+
+  // offered headers compared in pairs
+  logic [4:0][4:0] header_equal;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        header_equal[i][j] = off_header[i] == off_header[j];
+      end
+    end
+  end
+
+  // pair two offered heads of one header without a lookup
+  // Inputs send the packets of one header in the same order, and a head entry stays unsent
+  // until every expected input has joined it. So when no head entry is unsent, two inputs
+  // offering heads of one header offer the same packet (one a packet ahead would have left
+  // the earlier head unsent), and no entry of that packet exists (it would hold an input
+  // that has not yet offered its head). A pending head could still open a second entry for
+  // the packet, so none may be pending. Later inputs find the new entry by lookup, and a
+  // lookup racing it is repeated.
+  logic            heads_clear;
+  logic [4:0]      together;
+  logic            together_found;
+  logic [4:0]      together_first;
+  logic [4:0]      together_second;
+
+  always_comb begin
+    heads_clear = ~|(entry_valid & entry_head & ~entry_sent);
+    for (int i = 0; i < 5; i++) begin
+      heads_clear = heads_clear & ~(track_valid[i] & ~track_found[i] & (track_index[i] == 5'd0));
+    end
+    together = lookup_request & {5{heads_clear}};
+    together_found = 1'b0;
+    together_first = '0;
+    together_second = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 5; j++) begin
+        if (!together_found && together[i] && together[j] && header_equal[i][j]) begin
+          together_found = 1'b1;
+          together_first[i] = 1'b1;
+          together_second[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // pair two pending inputs of one flit position
+  // Heads compare the header equality registered at their lookups, and bodies compare
+  // the entry of their previous flit.
+  logic [4:0][4:0] same_key;
+  logic [4:0]      partner;
+  logic [4:0]      head_partner;
+  logic            pair_found;
+  logic [4:0]      pair_first;
+  logic [4:0]      pair_second;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        if (track_index[i] == 5'd0) begin
+          same_key[i][j] = (track_index[j] == 5'd0) & head_same[i][j];
+        end else begin
+          same_key[i][j] = (track_index[i] == track_index[j]) & same_previous[i][j];
+        end
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      partner[i] = 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        if (j != i) begin
+          partner[i] = partner[i] | (pending[j] & same_key[i][j]);
+        end
+      end
+      head_partner[i] = lookup_waiting[i] & (track_index[i] == 5'd0);
+    end
+    pair_found = 1'b0;
+    pair_first = '0;
+    pair_second = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 5; j++) begin
+        if (!pair_found && pending[i] && pending[j] && same_key[i][j]) begin
+          pair_found = 1'b1;
+          pair_first[i] = 1'b1;
+          pair_second[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // pick one operation
+  logic       allow_op;
+  logic [4:0] partial_grant;
+  logic       choose_partial;
+  logic       allocate_ok;
+  logic       choose_pair;
+  logic [4:0] lone_grant;
+  logic       choose_lone;
+  logic       choose_allocate;
+  logic       choose_valid;
+  logic [4:0] choose_first;
+  logic [4:0] choose_second;
+  logic [4:0] key;
+
+  assign allow_op = ~op_hold;
+  assign partial_grant = rotate5(partial_request & {5{allow_op}}, pick_mask);
+  assign choose_partial = |partial_grant;
+  assign allocate_ok = allow_op & free_valid & ~choose_partial;
+  assign choose_pair = allocate_ok & (pair_found | together_found);
+  assign lone_grant = rotate5(pending & ~partner & ~head_partner, pick_mask) & {5{allocate_ok & ~pair_found & ~together_found}};
+  assign choose_lone = |lone_grant;
+  assign choose_allocate = choose_pair | choose_lone;
+  assign choose_valid = choose_partial | choose_allocate;
+  assign choose_first = ~choose_pair ? lone_grant : pair_found ? pair_first : together_first;
+  assign choose_second = ~choose_pair ? partial_grant : pair_found ? pair_second : together_second;
+  assign key = choose_partial ? partial_grant : choose_first;
+  assign red_gnt = choose_first | choose_second;
+
+  // result sender takes the psum read left by the pick
+  logic sender_ready;
+  logic result_read;
+  logic sender_leave;
+  logic [ENTRIES-1:0] head_ready;
+
+  assign sender_ready = sender_active & ~entry_sent[sender_entry] & entry_complete[sender_entry] & ~entry_busy[sender_entry] & result_space;
+  assign result_read = sender_ready & ~choose_partial;
+  assign sender_leave = sender_active & (result_read | entry_sent[sender_entry]) & (entry_last[sender_entry] | entry_link_valid[sender_entry]);
+  assign head_ready = entry_valid & entry_head & entry_complete & ~entry_sent;
+
+  // operation of each offer, decoded ahead of the pick
+  logic [4:0]      offer_fpu;
+  logic [4:0][2:0] offer_function;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      offer_fpu[i] = 1'b0;
+      case (off_header[i][27:24])
+        OP_RED_ADD: offer_function[i] = FUNCTION_ADD;
+        OP_RED_MIN: offer_function[i] = FUNCTION_MIN;
+        OP_RED_MAX: offer_function[i] = FUNCTION_MAX;
+        OP_RED_OR: offer_function[i] = FUNCTION_OR;
+        default: offer_function[i] = FUNCTION_AND;
+      endcase
+      if (is_fpu_op(off_header[i][27:24])) begin
+        offer_fpu[i] = 1'b1;
+        offer_function[i] = off_header[i][26:24];
+      end
+      if (offer_head[i]) begin
+        offer_fpu[i] = 1'b0;
+        offer_function[i] = FUNCTION_FIRST;
+      end
+    end
+  end
+
+  // fields of the key input
+  logic [HDR_W-1:0] key_header;
+  logic             key_head;
+  logic             key_last;
+  logic [4:0]       key_expect;
+  logic             key_fpu;
+  logic [2:0]       key_function;
+  logic [5:0]       key_pointer;
+  logic [5:0]       key_link;
+  logic             key_link_valid;
+  logic             key_bank;
+  logic [4:0]       key_received;
+  logic [ENTRIES-1:0] partial_onehot;
+
+  always_comb begin
+    key_header = '0;
+    key_head = 1'b0;
+    key_last = 1'b0;
+    key_expect = '0;
+    key_fpu = 1'b0;
+    key_function = '0;
+    key_pointer = '0;
+    key_link = '0;
+    key_link_valid = 1'b0;
+    key_bank = 1'b0;
+    key_received = '0;
+    for (int i = 0; i < 5; i++) begin
+      if (key[i]) begin
+        key_header = key_header | off_header[i];
+        key_head = key_head | offer_head[i];
+        key_last = key_last | off_last[i];
+        key_expect = key_expect | off_expect[i];
+        key_fpu = key_fpu | offer_fpu[i];
+        key_function = key_function | offer_function[i];
+      end
+      if (partial_grant[i]) begin
+        key_pointer = key_pointer | track_pointer[i];
+      end
+    end
+    // entry of the partial operation, chosen ahead of the rest of the pick
+    for (int e = 0; e < ENTRIES; e++) begin
+      partial_onehot[e] = 1'b0;
+      for (int i = 0; i < 5; i++) begin
+        partial_onehot[e] = partial_onehot[e] | (partial_grant[i] & pointer_onehot[i][e]);
+      end
+      if (partial_onehot[e]) begin
+        key_link = key_link | entry_link[e];
+        key_link_valid = key_link_valid | entry_link_valid[e];
+        key_bank = key_bank | entry_bank[e];
+        key_received = key_received | entry_received[e];
+      end
+    end
+  end
+
+  // operation, entry and completion
+  // A lone contribution is stored as it is.
+  logic               op_fpu;
+  logic [2:0]         op_function;
+  logic [5:0]         target;
+  logic [ENTRIES-1:0] free_onehot;
+  logic [ENTRIES-1:0] target_onehot;
+  logic [ENTRIES-1:0] link_onehot;
+  logic [4:0]         contributors;
+  logic [4:0]         received;
+  logic               complete;
+  logic [4:0]         follow;
+  logic               head_allocate;
+  logic               body_allocate;
+
+  assign op_fpu = key_fpu & ~choose_lone;
+  assign op_function = choose_lone ? FUNCTION_FIRST : key_function;
+  assign target = choose_partial ? key_pointer : free_entry;
+  assign contributors = choose_first | choose_second;
+  assign received = key_received | contributors;
+  assign complete = received == key_expect;
+  assign head_allocate = choose_allocate & key_head;
+  assign body_allocate = choose_allocate & ~key_head;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_onehot[e] = free_entry == 6'(e);
+      target_onehot[e] = (choose_allocate & free_onehot[e]) | partial_onehot[e];
+      link_onehot[e] = 1'b0;
+      for (int i = 0; i < 5; i++) begin
+        link_onehot[e] = link_onehot[e] | (choose_first[i] & previous_onehot[i][e]);
+      end
+      link_onehot[e] = link_onehot[e] & body_allocate;
+    end
+    // trackers waiting for the flit position just allocated
+    for (int i = 0; i < 5; i++) begin
+      follow[i] = 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        follow[i] = follow[i] | (choose_first[j] & same_previous[i][j]);
+      end
+      follow[i] = follow[i] & body_allocate & track_valid[i] & ~track_found[i] & (track_index[i] != 5'd0);
+    end
+  end
+
+  // table control bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_busy <= '0;
+      entry_complete <= '0;
+      entry_sent <= '0;
+      entry_link_valid <= '0;
+      entry_received <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (write_valid && write_entry == 6'(e)) begin
+          entry_busy[e] <= 1'b0;
+        end
+        if (target_onehot[e]) begin
+          entry_busy[e] <= 1'b1;
+          entry_received[e] <= received;
+          entry_complete[e] <= complete;
+        end
+        if (choose_allocate && free_onehot[e]) begin
+          entry_valid[e] <= 1'b1;
+          entry_sent[e] <= 1'b0;
+          entry_link_valid[e] <= 1'b0;
+        end
+        if (link_onehot[e]) begin
+          entry_link_valid[e] <= 1'b1;
+        end
+        if (result_read && sender_entry == 6'(e)) begin
+          entry_sent[e] <= 1'b1;
+        end
+        // a freed entry starts its next use with nothing received
+        if (sender_leave && sender_entry == 6'(e)) begin
+          entry_valid[e] <= 1'b0;
+          entry_received[e] <= '0;
+        end
+      end
+    end
+  end
+
+  // table fields read only while valid
+  // The free entry is not valid, so its fields are loaded in every cycle and only an
+  // allocation keeps them. This takes the pick off the enable of these wide fields.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (write_valid && write_entry == 6'(e)) begin
+        entry_bank[e] <= write_bank;
+      end
+      if (free_valid && free_onehot[e]) begin
+        entry_head[e] <= key_head;
+        entry_last[e] <= key_last;
+        entry_header[e] <= key_header;
+      end
+      if (link_onehot[e]) begin
+        entry_link[e] <= free_entry;
+      end
+    end
+  end
+
+  // head lookup, first stage: choose one input and register its header
+  logic [4:0]       lookup_grant;
+  logic [HDR_W-1:0] lookup_select;
+  logic [4:0]       waiting_next;
+
+  always_comb begin
+    lookup_grant = rotate5(lookup_request & ~(lookup_input & {5{lookup_valid}}), lookup_mask);
+    lookup_select = '0;
+    for (int i = 0; i < 5; i++) begin
+      if (lookup_grant[i]) begin
+        lookup_select = lookup_select | off_header[i];
+      end
+    end
+    // pending heads wait for other inputs still to look up the same header
+    for (int i = 0; i < 5; i++) begin
+      waiting_next[i] = 1'b0;
+      for (int j = 0; j < 5; j++) begin
+        if (j != i) begin
+          waiting_next[i] = waiting_next[i] | (lookup_request[j] & header_equal[i][j]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      lookup_mask <= '1;
+      lookup_waiting <= '0;
+    end else begin
+      lookup_valid <= |lookup_grant;
+      if (|lookup_grant) begin
+        lookup_mask <= ~(lookup_grant | (lookup_grant - 5'd1));
+      end
+      lookup_waiting <= waiting_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_input <= lookup_grant;
+    lookup_header <= lookup_select;
+  end
+
+  // head lookup, second stage: compare the registered header with every head entry
+  // An input that stopped offering since the first stage is skipped.
+  logic               lookup_live;
+  logic [ENTRIES-1:0] lookup_match;
+  logic [ENTRIES-1:0] lookup_lacking;
+  logic [ENTRIES-1:0] lookup_hit;
+  logic               lookup_blocked;
+  logic               lookup_apply;
+  logic [4:0]         header_hit;
+  logic [4:0]         lookup_share;
+  logic [4:0]         lookup_load;
+
+  always_comb begin
+    lookup_live = lookup_valid & |(lookup_input & lookup_request);
+    for (int e = 0; e < ENTRIES; e++) begin
+      lookup_match[e] = entry_valid[e] & entry_head[e] & (entry_header[e] == lookup_header);
+      lookup_lacking[e] = ~|(entry_received[e] & lookup_input);
+    end
+    for (int i = 0; i < 5; i++) begin
+      header_hit[i] = offered[i] & offer_head[i] & (off_header[i] == lookup_header);
+    end
+  end
+
+  // A lookup racing a head allocation may miss the new entry, so it is dropped and repeated.
+  assign lookup_hit = lookup_match & lookup_lacking;
+  assign lookup_blocked = |(lookup_match & ~lookup_lacking);
+  assign lookup_apply = lookup_live & ~head_allocate & ((|lookup_hit) | ~lookup_blocked);
+
+  // a header with no open head entry is new for every input offering it
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      lookup_share[i] = lookup_live & lookup_request[i] & header_hit[i] & ~lookup_input[i] & ~head_allocate & ~(|lookup_match);
+      lookup_load[i] = (lookup_input[i] & lookup_apply) | lookup_share[i];
+    end
+  end
+
+  // Inputs loaded in one cycle share one header, and the others are compared with it by
+  // their offers. A pair is refreshed whenever either input is loaded, so two pending heads
+  // always see a current value. A pending head that is not offered in that cycle reads as
+  // different, which only costs it a lone store.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_same <= '0;
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        for (int j = 0; j < 5; j++) begin
+          if (lookup_load[i]) begin
+            head_same[i][j] <= lookup_load[j] | header_hit[j];
+          end else if (lookup_load[j]) begin
+            head_same[i][j] <= header_hit[i];
+          end
+        end
+      end
+    end
+  end
+
+  // entries idle in the next cycle, before this cycle's operation
+  logic [ENTRIES-1:0] entry_idle;
+  logic [ENTRIES-1:0] next_onehot;
+  logic               link_ready;
+  logic               lookup_ready;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_idle[e] = ~entry_busy[e] | (write_valid & (write_entry == 6'(e)));
+      next_onehot[e] = key_link == 6'(e);
+    end
+  end
+
+  // check a new pointer's entry as it is loaded
+  // The entry after a merged one is never the target of that cycle's only operation.
+  assign link_ready = |(next_onehot & entry_idle);
+  assign lookup_ready = |(lookup_hit & entry_idle & ~partial_onehot);
+
+  // trackers
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 5; i++) begin
+      if (red_gnt[i]) begin
+        track_ready[i] <= link_ready;
+      end else if (follow[i]) begin
+        track_ready[i] <= 1'b0;
+      end else if (lookup_load[i]) begin
+        track_ready[i] <= lookup_ready;
+      end else begin
+        track_ready[i] <= pointer_idle[i] & ~(choose_partial & |(partial_grant & same_pointer[i]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_valid <= '0;
+      track_found <= '0;
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        if (red_gnt[i]) begin
+          track_valid[i] <= ~off_last[i];
+          track_found[i] <= choose_partial & key_link_valid;
+        end else if (follow[i]) begin
+          track_found[i] <= 1'b1;
+        end else if (head_allocate && track_valid[i] && !track_found[i] && track_index[i] == 5'd0) begin
+          track_valid[i] <= 1'b0;
+        end else if (lookup_load[i]) begin
+          track_valid[i] <= 1'b1;
+          track_found[i] <= lookup_input[i] & (|lookup_hit);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 5; i++) begin
+      if (red_gnt[i]) begin
+        track_index[i] <= off_index[i] + 5'd1;
+        track_previous[i] <= target;
+        track_pointer[i] <= key_link;
+      end else if (follow[i]) begin
+        track_pointer[i] <= free_entry;
+      end else if (lookup_load[i]) begin
+        track_index[i] <= 5'd0;
+        track_pointer[i] <= encode64(lookup_hit);
+      end
+    end
+  end
+
+  // free entry candidates from the registered table
+  logic [5:0] free_lowest_number;
+  logic [5:0] free_highest_number;
+  logic       free_any;
+  logic       free_two;
+
+  assign free_lowest_number = lowest64(~entry_valid);
+  assign free_highest_number = highest64(~entry_valid);
+  assign free_any = ~&entry_valid;
+  assign free_two = free_any & (free_lowest_number != free_highest_number);
+
+  // Entries freed this cycle are seen one cycle later, which only delays their reuse.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_entry <= '0;
+    end else if (choose_allocate && free_entry == free_lowest_number) begin
+      free_valid <= free_two;
+      free_entry <= free_highest_number;
+    end else begin
+      free_valid <= free_any;
+      free_entry <= free_lowest_number;
+    end
+  end
+
+  // result sender, taking the next head as it leaves a last entry
+  // The entry being left still reads as an unsent head when it is a one-flit packet, so it
+  // is masked.
+  logic [ENTRIES-1:0] head_waiting;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_waiting[e] = head_ready[e] & ~(sender_active & (sender_entry == 6'(e)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sender_active <= 1'b0;
+      sender_entry <= '0;
+    end else if (!sender_active || (sender_leave && entry_last[sender_entry])) begin
+      sender_active <= |head_waiting;
+      sender_entry <= lowest64(head_waiting);
+    end else if (sender_leave) begin
+      sender_entry <= entry_link[sender_entry];
+    end
+  end
+
+  // round robin and integer pacing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_mask <= '1;
+      op_hold <= 1'b0;
+    end else begin
+      if (choose_valid) begin
+        pick_mask <= ~(key | (key - 5'd1));
+      end
+      // a copy needs no second integer pass
+      op_hold <= (INT_LANES < 8) & choose_valid & ~op_fpu & (op_function != FUNCTION_FIRST);
+    end
+  end
+
+  // issue and psum read registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      read_valid <= 1'b0;
+      read_result <= 1'b0;
+      evt_table_full <= 1'b0;
+      evt_op <= 1'b0;
+    end else begin
+      issue_valid <= choose_valid;
+      read_valid <= choose_partial | result_read;
+      read_result <= result_read;
+      evt_table_full <= |pending & ~free_valid;
+      evt_op <= choose_partial | choose_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_fpu <= op_fpu;
+    issue_function <= op_function;
+    issue_first <= choose_first;
+    issue_second <= choose_second;
+    issue_partial <= choose_partial;
+    issue_head <= key_head;
+    issue_entry <= target;
+    read_entry <= result_read ? sender_entry : key_pointer;
+    read_bank <= result_read ? entry_bank[sender_entry] : key_bank;
+    read_head <= entry_head[sender_entry];
+    read_last <= entry_last[sender_entry];
+  end
+
+endmodule
