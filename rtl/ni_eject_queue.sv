@@ -1,0 +1,120 @@
+// NI ejection buffer of one VC
+module ni_eject_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 6,
+  parameter bit BYPASS = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic             in_last,
+  input  logic [WIDTH-1:0] in_data,
+  input  logic             in_bypass,
+  output logic             in_head,
+  output logic             has_head,
+  output logic             credit,
+  output logic             out_valid,
+  output logic             out_head,
+  output logic             out_last,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_pop
+);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0] entry_head;
+  logic [DEPTH-1:0] entry_last;
+  logic [DEPTH-1:0] write_onehot;
+  logic [DEPTH-1:0] read_onehot;
+  logic [DEPTH-1:0] full;
+  logic in_packet;
+  logic store;
+  logic pop;
+
+  assign pop = out_pop && out_valid;
+  assign store = in_valid && !in_bypass;
+
+  // pointers, slot occupancy and credit return
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_onehot <= DEPTH'(1);
+      read_onehot <= DEPTH'(1);
+      full <= '0;
+      in_packet <= 1'b0;
+    end else begin
+      if (store) write_onehot <= {write_onehot[DEPTH-2:0], write_onehot[DEPTH-1]};
+      if (pop) read_onehot <= {read_onehot[DEPTH-2:0], read_onehot[DEPTH-1]};
+      full <= (full & ~(pop ? read_onehot : '0)) | (store ? write_onehot : '0);
+      if (in_valid) in_packet <= !in_last;
+    end
+  end
+
+  // credit return
+  if (BYPASS) begin : g_owed
+    // A bypassed head and a pop can free two places in one cycle, so credits
+    // are owed and returned one per cycle.
+    logic [2:0] owed;
+    logic [2:0] owed_total;
+    assign owed_total = owed + 3'(pop) + 3'(in_valid && in_bypass);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed <= 3'd0;
+        credit <= 1'b0;
+      end else begin
+        owed <= owed_total - 3'(owed_total != 3'd0);
+        credit <= owed_total != 3'd0;
+      end
+    end
+  end else begin : g_direct
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit <= 1'b0;
+      end else begin
+        credit <= pop;
+      end
+    end
+  end
+
+  // storage, one gated bank per slot
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic slot_write;
+    logic slot_clk;
+    logic [WIDTH-1:0] slot_data;
+    assign slot_write = store && write_onehot[slot];
+    clock_gate u_cg_slot (
+      .clk(clk),
+      .en(slot_write),
+      .test_en(scan_en),
+      .gclk(slot_clk)
+    );
+    always_ff @(posedge slot_clk) begin
+      slot_data <= in_data;
+    end
+    assign entry[slot] = slot_data;
+    always_ff @(posedge clk) begin
+      if (slot_write) begin
+        entry_head[slot] <= !in_packet;
+        entry_last[slot] <= in_last;
+      end
+    end
+  end
+
+  // read select, one-hot
+  always_comb begin
+    out_data = '0;
+    out_head = 1'b0;
+    out_last = 1'b0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (read_onehot[slot]) begin
+        out_data = out_data | entry[slot];
+        out_head = out_head | entry_head[slot];
+        out_last = out_last | entry_last[slot];
+      end
+    end
+  end
+
+  assign out_valid = (full & read_onehot) != '0;
+  assign in_head = !in_packet;
+  assign has_head = (full & entry_head) != '0;
+
+endmodule

@@ -1,0 +1,460 @@
+// NI write requests and write responses
+module ni_write
+  import arles_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [3:0]  tile_x,
+  input  logic [3:0]  tile_y,
+  input  logic [3:0]  bound_x,
+  input  logic [3:0]  bound_y,
+
+  // AW and W buffers
+  input  logic        aw_valid,
+  output logic        aw_ready,
+  input  logic [3:0]  aw_id,
+  input  logic [47:0] aw_addr,
+  input  logic [7:0]  aw_len,
+  input  logic [2:0]  aw_size,
+  input  logic [1:0]  aw_burst,
+  input  logic [19:0] aw_user,
+  input  logic        w_valid,
+  output logic        w_ready,
+  input  logic [255:0] w_data,
+  input  logic [31:0] w_strb,
+
+  // write packets to the injection register
+  output logic        packet_valid,
+  input  logic        packet_ready,
+  output flit_t       packet_flit,
+  output logic        packet_post,
+  input  logic        post_done,
+  input  logic        post_busy,
+
+  // write responses from the network
+  input  logic        net_b_valid,
+  output logic        net_b_ready,
+  input  logic [3:0]  net_b_id,
+  input  logic [1:0]  net_b_resp,
+
+  // AXI B channel
+  output logic        axi_b_valid,
+  input  logic        axi_b_ready,
+  output logic [3:0]  axi_b_id,
+  output logic [1:0]  axi_b_resp,
+
+  output logic        evt_aw,
+  output logic        evt_err
+);
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
+  localparam int MAX_BEATS = MAX_COLLECTIVE_FLITS - 1;
+  localparam int OUTSTANDING_MAX = 7;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_HEAD,
+    PHASE_BODY,
+    PHASE_DRAIN,
+    PHASE_ERROR
+  } phase_t;
+
+  // decode of the AW at the buffer head
+  logic [3:0] aw_op;
+  logic aw_collective;
+  logic aw_mcast;
+  logic aw_posted;
+  logic aw_reserved;
+  logic [7:0] aw_mask;
+  logic [7:0] aw_dst;
+  logic [7:0] aw_src;
+  logic [15:0] set_x;
+  logic [15:0] set_y;
+  logic [4:0] count_x;
+  logic [4:0] count_y;
+
+  assign aw_op = aw_user[19:16];
+  assign aw_collective = aw_op != OP_UNICAST;
+  assign aw_mcast = aw_op == OP_MCAST;
+  assign aw_posted = is_reduce_op(aw_op);
+  assign aw_reserved = aw_collective && !aw_mcast && !aw_posted;
+  assign aw_mask = aw_collective ? aw_user[15:8] : 8'h00;
+  assign aw_dst = aw_collective ? aw_user[7:0] : aw_addr[47:40];
+  assign aw_src = aw_posted ? {tile_y & ~aw_user[15:12], tile_x & ~aw_user[11:8]} : {tile_y, tile_x};
+  assign set_x = match_set(aw_user[3:0], aw_user[11:8], bound_x);
+  assign set_y = match_set(aw_user[7:4], aw_user[15:12], bound_y);
+
+  always_comb begin
+    count_x = '0;
+    count_y = '0;
+    for (int i = 0; i < 16; i++) begin
+      count_x = count_x + 5'(set_x[i]);
+      count_y = count_y + 5'(set_y[i]);
+    end
+  end
+
+  // per-ID write tracker
+  logic [2:0] track_count [16];
+  logic [7:0] track_key [16];
+  logic [15:0] track_exclusive;
+  logic [15:0] track_posted;
+  logic id_free;
+  logic id_room;
+  logic id_same;
+  logic id_posted;
+  logic id_go;
+
+  // Posted contributions may queue behind posted ones of their ID, because
+  // their Bs are made here in injection order.
+  assign id_free = track_count[aw_id] == 3'd0;
+  assign id_room = track_count[aw_id] != 3'(OUTSTANDING_MAX);
+  assign id_same = !track_exclusive[aw_id] && !aw_collective && (track_key[aw_id] == aw_dst) && id_room;
+  assign id_posted = track_posted[aw_id] && aw_posted && id_room;
+  assign id_go = id_free || id_same || id_posted;
+
+  // command take, straight from the AW buffer
+  logic cmd_take;
+  logic cmd_empty;
+  logic net_stray;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_aw <= 1'b0;
+      evt_err <= 1'b0;
+    end else begin
+      evt_aw <= cmd_take;
+      evt_err <= (cmd_take && aw_reserved) || net_stray;
+    end
+  end
+
+  // multicast B counters
+  logic [1:0] mc_valid;
+  logic [3:0] mc_id [2];
+  logic [11:0] mc_left [2];
+  logic [1:0] mc_worst [2];
+  logic [1:0] mc_done;
+  logic [1:0] mc_match;
+  logic [1:0] mc_complete;
+  logic mc_absorb;
+  logic mc_free;
+  logic mc_slot;
+
+  assign mc_free = !(mc_valid[0] && mc_valid[1]);
+  assign mc_slot = mc_valid[0];
+  for (genvar e = 0; e < 2; e++) begin : g_match
+    assign mc_match[e] = mc_valid[e] && (mc_id[e] == net_b_id);
+    assign mc_complete[e] = mc_valid[e] && mc_done[e] && (mc_left[e] == 12'd0);
+  end
+  assign mc_absorb = net_b_valid && (mc_match != 2'b00);
+
+  // write engine
+  phase_t phase;
+  logic [27:0] act_header;
+  logic [47:0] act_addr;
+  logic [2:0] act_size;
+  logic [1:0] act_burst;
+  logic [3:0] act_id;
+  logic [8:0] act_left;
+  logic [8:0] act_packet_left;
+  logic act_mcast;
+  logic act_posted;
+  logic act_slot;
+  logic [4:0] act_count_x;
+  logic [4:0] act_count_y;
+  logic [8:0] act_tiles;
+  logic [1:0] act_resp;
+  logic [8:0] head_beats;
+  logic head_final;
+  logic body_last;
+  logic body_final;
+  logic post_flit;
+  logic post_block;
+  logic post_pending;
+  logic packet_fire;
+  logic head_fire;
+  logic body_fire;
+  logic drain_fire;
+  logic burst_end;
+  logic [11:0] address_step;
+  logic error_grant;
+
+  // take the next command with the final beat, so its head follows at once
+  assign cmd_take = aw_valid && id_go && ((phase == PHASE_IDLE) || burst_end) && (!aw_mcast || mc_free);
+  assign cmd_empty = aw_mcast && ((set_x == 16'd0) || (set_y == 16'd0));
+  assign aw_ready = cmd_take;
+
+  assign head_beats = ((act_mcast || act_posted) && (act_left > 9'(MAX_BEATS))) ? 9'(MAX_BEATS) : act_left;
+  assign head_final = head_beats == act_left;
+  assign body_last = act_packet_left == 9'd1;
+  assign body_final = act_left == 9'd1;
+  assign post_flit = act_posted && body_final;
+  assign post_block = post_flit && (post_pending || post_busy);
+
+  // packet stream
+  always_comb begin
+    packet_valid = 1'b0;
+    packet_flit.vc = 1'b0;
+    packet_flit.last = 1'b0;
+    packet_flit.side = {KIND_WRITE, act_header};
+    packet_flit.data = {191'd0, act_id, act_burst, act_size, 8'(head_beats - 9'd1), act_addr};
+    packet_post = 1'b0;
+    if (phase == PHASE_HEAD) begin
+      packet_valid = 1'b1;
+    end
+    if (phase == PHASE_BODY) begin
+      packet_valid = w_valid && !post_block;
+      packet_flit.last = body_last;
+      packet_flit.side = act_posted ? 32'hFFFF_FFFF : w_strb;
+      packet_flit.data = w_data;
+      packet_post = post_flit;
+    end
+  end
+
+  assign packet_fire = packet_valid && packet_ready;
+  assign head_fire = packet_fire && (phase == PHASE_HEAD);
+  assign body_fire = packet_fire && (phase == PHASE_BODY);
+  assign burst_end = body_fire && body_last && body_final;
+  assign drain_fire = w_valid && (phase == PHASE_DRAIN);
+  assign w_ready = ((phase == PHASE_BODY) && packet_ready && !post_block) || (phase == PHASE_DRAIN);
+  assign address_step = 12'd31 << act_size;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+    end else begin
+      case (phase)
+        PHASE_IDLE: begin
+          if (cmd_take && (aw_reserved || cmd_empty)) phase <= PHASE_DRAIN;
+          else if (cmd_take) phase <= PHASE_HEAD;
+        end
+        PHASE_HEAD: begin
+          if (head_fire) phase <= PHASE_BODY;
+        end
+        PHASE_BODY: begin
+          if (cmd_take && (aw_reserved || cmd_empty)) phase <= PHASE_DRAIN;
+          else if (cmd_take) phase <= PHASE_HEAD;
+          else if (burst_end) phase <= PHASE_IDLE;
+          else if (body_fire && body_last) phase <= PHASE_HEAD;
+        end
+        PHASE_DRAIN: begin
+          if (drain_fire && body_final) phase <= PHASE_ERROR;
+        end
+        default: begin
+          if (error_grant) phase <= PHASE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // engine descriptor, loaded from the command register
+  logic act_clk;
+  logic act_load;
+  logic act_advance;
+  assign act_advance = body_fire && body_last && (act_burst != 2'b00);
+  assign act_load = cmd_take || act_advance;
+
+  clock_gate u_cg_act (
+    .clk(clk),
+    .en(act_load),
+    .test_en(scan_en),
+    .gclk(act_clk)
+  );
+
+  always_ff @(posedge act_clk) begin
+    if (cmd_take) begin
+      act_header <= {aw_op, aw_mask, aw_src, aw_dst};
+      act_addr <= aw_addr;
+    end else begin
+      act_addr[11:0] <= act_addr[11:0] + address_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_take) begin
+      act_size <= aw_size;
+      act_burst <= aw_burst;
+      act_id <= aw_id;
+      act_mcast <= aw_mcast && !cmd_empty;
+      act_posted <= aw_posted;
+      act_slot <= mc_slot;
+      act_count_x <= count_x;
+      act_count_y <= count_y;
+      act_resp <= aw_reserved ? RESP_SLVERR : RESP_DECERR;
+    end
+    // The first head leaves a cycle after the take at the earliest, so the
+    // product has a cycle of its own.
+    act_tiles <= 9'(act_count_x * act_count_y);
+    if (cmd_take) begin
+      act_left <= 9'(aw_len) + 9'd1;
+    end else if (body_fire || drain_fire) begin
+      act_left <= act_left - 9'd1;
+    end
+    if (head_fire) begin
+      act_packet_left <= head_beats;
+    end else if (body_fire) begin
+      act_packet_left <= act_packet_left - 9'd1;
+    end
+  end
+
+  // B channel sources, in priority order
+  logic b_load;
+  logic post_grant;
+  logic [1:0] mc_grant;
+  logic net_grant;
+  logic [3:0] post_id;
+  logic b_any;
+  logic [3:0] b_next_id;
+  logic [1:0] b_next_resp;
+  logic skid_valid;
+  logic [3:0] skid_id;
+  logic [1:0] skid_resp;
+  logic pin_free;
+
+  // A skid register keeps bready off the arbitration, which sees only skid_valid
+  assign pin_free = !axi_b_valid || axi_b_ready;
+  assign b_load = !skid_valid;
+  assign post_grant = b_load && post_pending;
+  assign mc_grant[0] = b_load && !post_pending && mc_complete[0];
+  assign mc_grant[1] = b_load && !post_pending && !mc_complete[0] && mc_complete[1];
+  assign error_grant = b_load && !post_pending && (mc_complete == 2'b00) && (phase == PHASE_ERROR);
+  // a B for an ID with no write outstanding is dropped
+  assign net_stray = net_b_valid && !mc_absorb && (track_count[net_b_id] == 3'd0);
+  assign net_grant = b_load && !post_pending && (mc_complete == 2'b00) && (phase != PHASE_ERROR) && net_b_valid && !mc_absorb && !net_stray;
+  assign net_b_ready = mc_absorb || net_grant || net_stray;
+  assign b_any = post_grant || (mc_grant != 2'b00) || error_grant || net_grant;
+
+  always_comb begin
+    b_next_id = net_b_id;
+    b_next_resp = net_b_resp;
+    if (error_grant) begin
+      b_next_id = act_id;
+      b_next_resp = act_resp;
+    end
+    if (mc_grant[1]) begin
+      b_next_id = mc_id[1];
+      b_next_resp = mc_worst[1];
+    end
+    if (mc_grant[0]) begin
+      b_next_id = mc_id[0];
+      b_next_resp = mc_worst[0];
+    end
+    if (post_grant) begin
+      b_next_id = post_id;
+      b_next_resp = RESP_OKAY;
+    end
+  end
+
+  // B register at the pins and its skid register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_b_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (pin_free) axi_b_valid <= skid_valid || b_any;
+      if (skid_valid && pin_free) skid_valid <= 1'b0;
+      else if (b_any && !pin_free) skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_free && skid_valid) begin
+      axi_b_id <= skid_id;
+      axi_b_resp <= skid_resp;
+    end else if (pin_free && b_any) begin
+      axi_b_id <= b_next_id;
+      axi_b_resp <= b_next_resp;
+    end
+    if (b_any && !pin_free) begin
+      skid_id <= b_next_id;
+      skid_resp <= b_next_resp;
+    end
+  end
+
+  // posted B of reduction and barrier contributions
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      post_pending <= 1'b0;
+    end else begin
+      post_pending <= (post_pending && !post_grant) || post_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (body_fire && post_flit) post_id <= act_id;
+  end
+
+  // Each packet head adds its tile count a cycle after it leaves, together with
+  // the done flag, to keep the 12-bit adders off the injection handshake.
+  logic count_add;
+  logic count_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_add <= 1'b0;
+    end else begin
+      count_add <= head_fire && act_mcast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_fire) count_final <= head_final;
+  end
+
+  // multicast counter update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mc_valid <= 2'b00;
+      mc_done <= 2'b00;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (cmd_take && aw_mcast && !cmd_empty && (mc_slot == 1'(e))) begin
+          mc_valid[e] <= 1'b1;
+          mc_done[e] <= 1'b0;
+        end else begin
+          if (mc_grant[e]) mc_valid[e] <= 1'b0;
+          if (count_add && count_final && (act_slot == 1'(e))) mc_done[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (cmd_take && aw_mcast && (mc_slot == 1'(e))) begin
+        mc_id[e] <= aw_id;
+        mc_left[e] <= 12'd0;
+        mc_worst[e] <= RESP_OKAY;
+      end else begin
+        mc_left[e] <= mc_left[e] + ((count_add && (act_slot == 1'(e))) ? 12'(act_tiles) : 12'd0) - 12'(mc_absorb && mc_match[e]);
+        if (mc_absorb && mc_match[e] && (net_b_resp > mc_worst[e])) mc_worst[e] <= net_b_resp;
+      end
+    end
+  end
+
+  // tracker update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int id = 0; id < 16; id++) begin
+        track_count[id] <= 3'd0;
+      end
+    end else begin
+      for (int id = 0; id < 16; id++) begin
+        track_count[id] <= track_count[id] + 3'(cmd_take && (aw_id == 4'(id))) - 3'(b_any && (b_next_id == 4'(id)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int id = 0; id < 16; id++) begin
+      if (cmd_take && (aw_id == 4'(id))) begin
+        track_key[id] <= aw_dst;
+        track_exclusive[id] <= aw_collective;
+        track_posted[id] <= aw_posted;
+      end
+    end
+  end
+
+endmodule
