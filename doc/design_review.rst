@@ -11,9 +11,11 @@ two tracks), the scan chain length and the timing table were recomputed and
 held.
 
 The last column names the run that covers each row. Testbench runs are
-``workload``, ``latency``, ``reduce``, ``multicast``, ``ordering``,
-``resets``, ``registers`` and ``review cases``. Model runs are those of the
-``messages`` and ``pipeline`` Murphi models (``make -C model``).
+``workload``, ``latency``, ``reduce``, ``mixed``, ``mcast``, ``axi``,
+``reset_core``, ``reset_cfg``, ``regs``, ``table`` and ``random``, and the
+figures quoted are from the sign-off bench run on the RTL. Model runs are
+those of the ``messages`` and ``pipeline`` Murphi models (``make -C
+model``).
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +35,10 @@ The last column names the run that covers each row. Testbench runs are
        the NI cuts longer bursts. A deadlock left under the base fork rule is
        documented with its software rule, because ECO A is not in the base.
      - ``messages`` runs ``crossing_long`` (3-flit packets, 2 credits:
-       deadlock) and ``crossing_cut`` (passes). Testbench ``multicast``: two
-       crossing full-mesh multicast bursts, every beat and one B per source
-       checked.
+       deadlock) and ``crossing_cut`` (passes). Testbench ``mcast``: two
+       crossing full-mesh multicast bursts and a local one, every beat and
+       one B per source checked. Testbench ``axi``: a 64-beat multicast cut
+       into 32-flit packets.
    * - 2
      - Two reductions meet a router in opposite orders. Each flit position
        holds an entry, the 64-entry table fills, and both inputs stall inside
@@ -46,8 +49,9 @@ The last column names the run that covers each row. Testbench runs are
        64 flits per router. A contribution that finds the table full waits
        and sets the sticky ``STATUS.TABLE_FULL`` bit.
      - ``messages`` runs ``reduce_over`` (deadlock past the bound) and
-       ``reduce_within`` (passes). Testbench ``reduce``: runs at the bound and
-       past it, with ``TABLE_FULL`` checked.
+       ``reduce_within`` (passes). Testbench ``table``: reductions in
+       opposite orders at the bound and past it. Testbench ``regs``:
+       ``TABLE_FULL`` set past the bound.
    * - 3
      - One contribution per pick, the first stored by a pick of its own, made
        *n* flows cost *n* picks: 50% at two flows, 80% at five. The local
@@ -57,8 +61,10 @@ The last column names the run that covers each row. Testbench runs are
        contribution with the partial, so *n* flows cost *n* - 1 operations.
        The NI head is offered to the pick directly, merged results use the
        crossbar's local slot, and entries are per flit position.
-     - Testbench ``reduce``: 2 and 5 flows, FP32 and INT32 at 8 lanes,
-       printing ``reduce_throughput_pct`` (goal at least 99).
+     - Testbench ``reduce`` at ``INT_LANES`` = 4: five FP32 flows give
+       ``reduce_throughput_pct`` 101.9 (goal at least 99). Two-flow FP32,
+       two-flow and five-flow INT32 and four-flow BF16 are each held to 99%
+       of their own rate.
    * - 4
      - Stores, integer results and FPU results can land in the same cycle
        while the other partial-sum bank is read, so two writes reach one
@@ -68,8 +74,9 @@ The last column names the run that covers each row. Testbench runs are
        its pick, aligned with the FPU return, so each cycle has at most one
        read and one write, in different banks.
      - ``pipeline`` runs ``reduce`` and ``reduce_lanes4`` (pass) and
-       ``reduce_unaligned`` (shows the collision). Testbench ``reduce``:
-       five-flow INT32 and mixed FP32 and INT32 against the reference model.
+       ``reduce_unaligned`` (shows the collision). Testbench ``reduce``
+       (five-flow INT32) and ``mixed`` (INT32 and FP32 in flight together)
+       against the reference model.
    * - 5
      - Two multicasts with overlapping targets and equal age: per-output
        round robin gives each part of its outputs in every cycle, and neither
@@ -77,9 +84,10 @@ The last column names the run that covers each row. Testbench runs are
      - high
      - All outputs of a router rank multicasts by one shared order (age, then
        one rotating multicast pointer).
-     - Testbench ``review cases``: two same-cycle multicasts with the output
-       pointers preset apart, asserting a bounded wait. ``messages`` runs
-       ``crossing_cut`` and ``mcast_responses``.
+     - Testbench ``mcast``: two same-cycle multicasts with overlapping
+       targets, in four variants with the output pointers preset apart, both
+       delivered within a bounded wait. ``messages`` runs ``crossing_cut``
+       and ``mcast_responses``.
    * - 6
      - A core reset alone in mid-traffic cut an AXI burst whose other end
        kept running, and cleared a register-held tile coordinate, so a flit
@@ -88,18 +96,18 @@ The last column names the run that covers each row. Testbench runs are
      - ``rst_core_n`` also resets the cluster's side of ``axi_slv_``,
        ``axi_mst_`` and ``fpu_``. The tile coordinate comes from the
        ``tile_x`` and ``tile_y`` straps.
-     - Testbench ``resets``: core reset with a half-sent burst and an
-       outstanding read, then an AW and a flit on every link in the first
-       accepting cycle after; bus models flag any transfer that crosses the
-       reset.
+     - Testbench ``reset_core``: core reset with a half-sent burst,
+       outstanding reads and an open reduction, then an AW and a flit on
+       every link in the first accepting cycle after. Bus models flag any
+       transfer that crosses the reset.
    * - 7
      - Four ejection slots per VC against a local credit loop of 5 to 6
        cycles: one VC reaches only 4/6 of a flit per cycle into the cluster.
      - medium
      - The ejection buffer holds 6 flits per VC, the counted loop plus one.
-     - Testbench ``review cases``: a 64-beat write into the local tile with
-       the cluster slave always ready, checking back-to-back W beats on
-       ``axi_mst_`` and 100% at the local output.
+     - Testbench ``axi``: a 64-beat write into this tile with the cluster
+       slave always ready, W beats back to back on ``axi_mst_``, and
+       ``local_output_pct`` 100.
    * - 8
      - The IR grid was sized at 3 mW and 1 mW per macro, but drop is judged
        at the workload's power, which includes each macro's Liberty power
@@ -160,11 +168,13 @@ review findings.
        outputs while it also waited for credits, and each blocked the flits
        that the other's credits waited for.
      - high
-     - A waiting multicast reserves its outputs only while it holds a credit
-       on every one of them and waits for output locks alone.
+     - The oldest waiting multicast reserves its outputs against new
+       single-output heads only while it holds a credit on every one of
+       them.
      - ``messages`` runs ``crossing_reserve_any`` (deadlock) and
-       ``crossing_cut`` (passes). Testbench ``review cases``: crossing
-       multicast streams with the ejection slowed.
+       ``crossing_cut`` (passes). Testbench ``mcast`` (crossing multicast
+       bursts) and ``random`` (multicasts with back-pressure on every
+       output, ``+seed=16`` and ``+seed=2``).
    * - 13
      - A VC filled its limit in one bank while the other bank was read in two
        consecutive cycles. The staged flit could not be written, and the next
@@ -174,5 +184,6 @@ review findings.
        cycle in which the flit is staged, and the staged flit has priority
        on the write port.
      - ``pipeline`` runs ``queue`` (passes) and ``queue_staging_late`` (flit
-       lost). Testbench ``review cases``: one VC held at its bank limit
-       while the other bank is read in consecutive cycles.
+       lost). Testbench ``workload`` and ``random``, which hold the input
+       queues near full under output back-pressure. No directed case forces
+       the staging register.

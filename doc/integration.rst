@@ -46,12 +46,17 @@ their own two-flop synchronizers inside the block. Drive them as follows:
 * Assert and release ``rst_core_n`` for every tile of the mesh at once, from
   one reset tree whose release reaches every tile in the same ``clk_core``
   cycle. Both ends of every link then restart with full credit counts.
+* Hold ``rst_core_n`` low for at least 3 ``clk_core`` cycles. The register
+  block enters reset two cycles after the rest of the core and must see the
+  reset too.
+* Assert both ``rst_core_n`` and ``rst_cfg_n`` at power-up. The AXI4-Lite
+  handshake between the two clock domains is reset only by ``rst_cfg_n``.
 * ``rst_cfg_n`` may be applied alone. It abandons the AXI4-Lite transfer in
   progress and changes nothing else, so reset the cluster's AXI4-Lite master
   with it.
 
 The first cycle at which each port accepts a transfer after each reset is
-given in the interface specification.
+given in the Arles-RTR interface specification, Resets.
 
 Straps
 ------
@@ -66,6 +71,9 @@ Cluster requirements
 
 * The cluster's AXI4 slave behind ``axi_mst_`` must not interleave R beats
   of different IDs. The NI builds one read response packet per burst.
+* The cluster's AXI4 master on ``axi_slv_`` must not hold ``bready`` low
+  while it waits for R beats. B and R responses share the NI's VC1
+  ejection buffer, so a B that is not taken blocks the R packets behind it.
 * The cluster's FPUs must take one operand pair per cycle and return every
   result exactly ``FPU_LATENCY`` cycles (default 4) after the request, pin
   to pin, with no back-pressure.

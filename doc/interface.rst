@@ -18,9 +18,9 @@ Parameters
      - Default
      - Meaning
    * - ``INT_LANES``
-     - 8
-     - 32-bit lanes of the integer unit (4 to 8). At 8 lanes an integer
-       reduction takes one flit per cycle, at 4 lanes one per two cycles.
+     - 4
+     - 32-bit lanes of the integer unit (4 to 8). It sets the rate of
+       integer reductions (see `Reductions and the table`_).
    * - ``FPU_LATENCY``
      - 4
      - cycles of ``clk_core`` from ``fpu_req_valid`` at the pins to the
@@ -153,8 +153,8 @@ AXI4 master port (``axi_mst_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port into the cluster's slave has the same signals without ``awuser``,
-with every direction reversed. The NI chooses the IDs it issues on this port.
-The cluster's slave must not interleave R beats of different IDs.
+with every direction reversed. What the cluster's slave must provide is given in the Arles-RTR
+integration notes, Cluster requirements.
 
 Offload port (``fpu_``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +190,10 @@ Offload port (``fpu_``)
 The FPU takes one operand pair per cycle and answers each request after
 exactly ``FPU_LATENCY`` cycles, in order, with no back-pressure. The block
 takes a response only in the cycle in which its issue delay line expects
-one. A response in any other cycle is ignored.
+one. A response in any other cycle is ignored. The offload registers also
+hold the operands of integer operations, so ``fpu_req_op``, ``fpu_req_a``
+and ``fpu_req_b`` can change while ``fpu_req_valid`` is low. The FPU must
+ignore them in those cycles.
 
 AXI4-Lite port (``cfg_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,7 +459,21 @@ Requests from the cluster
 A write (AW with its W beats) becomes one WRITE packet, and a read (AR)
 becomes one READ packet. Unicast packets are up to 257 flits. The response
 (B, or R with its beats) returns to the cluster with the request's original
-ID.
+ID. The slave port takes one W beat per cycle. The next AW is taken in the
+cycle of the previous burst's final beat, so W stalls only for the cycle in
+which the packet head is sent. R beats return to the cluster at one per
+cycle, with one idle cycle per burst for the response head.
+
+Requests are ordered per AXI ID, with AW IDs and AR IDs tracked separately:
+
+* A unicast AW or AR waits (``awready`` or ``arready`` low) while its ID has
+  requests outstanding to another destination tile, or a collective
+  outstanding. Requests with one ID to one destination keep their order.
+* A collective waits until its ID has nothing outstanding. Reduction and
+  barrier contributions, which are posted, may follow posted contributions
+  of the same ID, and their Bs return in injection order.
+* At most 7 requests are outstanding per ID, and at most 2 multicast writes
+  in all.
 
 A collective write (``awuser`` op not 0) is cut into packets of at most 31
 beats (32 flits with the head). Each packet's address advances by the beats
@@ -473,20 +490,26 @@ each kind of collective:
        with AW and W on ``axi_mst_``. Every destination returns its own B.
        The source answers the cluster with one B after it has counted
        (packets x matching tiles) responses, with the largest ``bresp`` seen.
+       When the match set, clipped to ``MESH_BOUNDS``, holds no tile, the W
+       beats are taken, nothing is injected and the write is answered with
+       DECERR.
    * - reduction (op 2 to 6, 8 to 11)
-     - The NI returns B to the cluster as soon as the last flit is accepted
-       by the local input. At the root the merged result is written into
-       the cluster with AW and W, and its B is taken by the NI.
+     - Posted. The NI returns B to the cluster as soon as the last flit is
+       accepted by the local input. At the root the merged result is
+       written into the cluster with AW and W, and its B is taken by the NI.
    * - barrier (op 12)
-     - An AND reduction to the root. The root writes the result into the
-       cluster and then multicasts a release (op 13) to the contributor set
-       (``dst`` = the header's ``src``, same masks).
-   * - release (op 13)
-     - Written into the cluster at every target. Its B is taken by the NI,
-       and no response is sent.
-   * - reserved (op 7, 14, 15)
-     - Nothing is injected. The write is answered with SLVERR and
-       ``STATUS.NI_ERR`` is set.
+     - Posted, like a reduction, and reduced as AND. The root's NI writes
+       the result into its own cluster once (its B is taken by the NI) and
+       sends a release (op 13) on VC1 to the contributor set, with ``dst``
+       = the header's ``src``, the same masks and ``src`` = the root.
+   * - release (op 13, from the mesh)
+     - Written into the cluster at every target with AW and W, its B taken
+       by the NI, and no response sent. The root drops its own returning
+       copy, so the root's cluster sees exactly one write per barrier.
+   * - reserved (op 7, 13, 14, 15 in ``awuser``)
+     - The W beats are taken, nothing is injected, the write is answered
+       with SLVERR and ``STATUS.NI_ERR`` is set. A release can only come
+       from a root's NI.
 
 The data of a reduction is combined lane by lane: 8 INT32 or FP32 lanes, or
 16 BF16 lanes. Integer add wraps, and min and max are signed. Write strobes
@@ -498,19 +521,37 @@ Requests from the mesh
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Write packets are issued on ``axi_mst_`` as AW and W, and read packets as
-AR. The NI keeps up to 16 requests outstanding on ``axi_mst_`` and returns
-each B or R packet to its source with the original ID. The ejection buffer
-holds 6 flits per VC. Its space is guaranteed by the local output's credits,
-so the router never drops a flit at the ejection.
+AR. A write head can be taken into the AW register as it arrives, so the
+next AW is issued while the previous packet's W beats are still going. W
+beats leave at one per cycle, and the port takes one B every 2 cycles.
+
+The NI keeps up to 16 requests outstanding on ``axi_mst_``. Requests from
+VC0 use at most 15 entries, so a release always finds one. Each request
+reaches the cluster with its original ID, also when several sources use the
+same ID, and each response is matched to the oldest outstanding request with
+its ID and returned to that request's source. The ejection buffer holds 6
+flits per VC. Its space is guaranteed by the local output's credits, so the
+router never drops a flit at the ejection.
 
 Reductions and the table
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every open-reduction entry holds one flit position of one reduction. The
 table has 64 entries. A contribution that finds the table full waits at its
-input and sets ``STATUS.TABLE_FULL``. *n* contributions to one flit position
-cost *n* - 1 operations, and the reduction unit issues one operation per
-cycle, so *n* flows give one merged flit every *n* - 1 cycles.
+input and sets ``STATUS.TABLE_FULL``. *n* contributions to one flit
+position cost *n* - 1 operations, which gives these rates for *n* flows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reduction
+     - One merged flit every
+   * - FP32, BF16 (offload port)
+     - *n* - 1 cycles
+   * - INT32, AND, OR and barrier, ``INT_LANES`` = 8
+     - *n* - 1 cycles
+   * - INT32, AND, OR and barrier, ``INT_LANES`` = 4 to 7
+     - 2(*n* - 1) cycles
 
 Registers
 ---------
@@ -561,7 +602,7 @@ live in the core domain and are reset by the core reset.
      - ``MCAST_GRANTS``
      - RW
      - 0
-     - multicast flits granted
+     - multicast flits granted, head and body flits alike
    * - 0x118
      - ``RED_OPS``
      - RW
@@ -588,9 +629,35 @@ live in the core domain and are reset by the core reset.
      - 0
      - AR transfers accepted on ``axi_slv_``
 
-The counters wrap at 2^32. A write loads the written value. Any other
-address reads 0 with SLVERR, and a write to it is ignored with SLVERR.
-Writes to read-only registers are ignored with OKAY.
+Byte strobes are honoured, so a write changes only the bytes whose strobe
+is set. A write to ``VERSION`` or ``TILE`` is answered OKAY and has no
+effect. Any other address reads 0 with SLVERR, and a write to it is ignored
+with SLVERR. The counters wrap at 2^32. Each event is registered for one
+``clk_core`` cycle before it is counted.
+
+Access timing
+~~~~~~~~~~~~~
+
+Below, edge *k* is the
+``clk_cfg`` edge at which the transfer is accepted (for a write, the later
+of the AW and W handshakes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_cfg`` edge
+     - Write
+     - Read
+   * - *k* + 1
+     - the request toggles
+     - the request toggles
+   * - *k* + 2
+     - the register is written, at the ``clk_core`` edge that coincides
+       with this edge
+     - the register is sampled
+   * - *k* + 3
+     - ``bvalid`` rises, so the earliest B handshake is at *k* + 4
+     - ``rvalid`` rises, so the earliest R handshake is at *k* + 4
 
 STATUS bits
 ~~~~~~~~~~~
@@ -617,8 +684,11 @@ Each bit is sticky and cleared by writing 1 to it.
      - Tiles beyond the bounds were never targeted. Routing is unchanged.
    * - 2
      - ``NI_ERR``
-     - the NI saw a reserved opcode
-     - The request was answered with SLVERR and nothing was injected.
+     - the NI answered a write with a reserved ``awuser`` op, or dropped a
+       packet or response that it could not use (a head of a reserved kind,
+       or a response with no outstanding request)
+     - The write was answered with SLVERR and nothing was injected, or the
+       packet or response was dropped.
 
 A mask reaches beyond the bounds when Xset or Yset computed without the
 bound contains a coordinate above ``bound_x`` or ``bound_y``.
@@ -653,18 +723,22 @@ Where requests meet
      - Round robin per output among the heads. A granted packet keeps the
        output VC until its last flit.
    * - two VCs of one input
-     - The input offers one VC per cycle and alternates whenever its offer
-       was not granted.
+     - The input offers one VC per cycle and alternates in every cycle in
+       which both VCs have a flit that may be offered.
    * - two multicasts with overlapping outputs
      - The older one is granted first, and at equal age the rotating
        multicast pointer decides. Every output uses the same order.
    * - multicast against unicast heads
-     - A multicast head that holds a credit on each of its outputs and
-       waits only for output locks keeps new single-output heads off those
-       outputs. Otherwise the order is free.
-   * - NI requests and merged results at the local input
-     - Round robin at packet boundaries. A result packet waits for the NI's
-       packet in progress, and the reverse.
+     - A multicast that can take all its outputs in a cycle wins them over
+       unicast heads. The oldest waiting multicast head keeps new
+       single-output heads off its outputs, but only while it holds a credit
+       on every one of them. Otherwise the order is free.
+   * - NI packets and merged results at the local input
+     - The NI's reduction contributions go to the reduction pick. Its other
+       packets and the merged results share the crossbar lane, where VC0
+       alternates between them at packet boundaries. A result packet waits
+       for the NI's packet in progress, and the reverse. The NI's packets
+       keep their order.
    * - contributions to one table entry
      - Combined in the order in which the pick takes them. The order is
        free. Integer results do not depend on it. FP32 and BF16 add results
@@ -674,14 +748,19 @@ Where requests meet
    * - two writes from different sources to one address
      - The order is free.
    * - two requests with one AXI ID to two destinations
-     - The second waits (``awready`` or ``arready`` low) until every
-       response of that ID from the other destination has returned. AW IDs
-       and AR IDs are tracked separately. Requests with one ID to one
-       destination keep their order.
+     - The second waits (``awready`` or ``arready`` low) as given in
+       `Requests from the cluster`_.
+   * - barrier release and mesh writes into the cluster
+     - The release takes AW and W at the next packet boundary, ahead of
+       waiting VC0 writes, but waits for a VC0 burst already on W. A read
+       head that meets a release head in the same cycle waits until the
+       release has taken AW.
    * - AXI4-Lite write to a counter in the cycle of an increment
-     - The written value is loaded, and that cycle's increment is lost.
+     - The written bytes are loaded, and that cycle's increment is lost.
    * - ``STATUS`` set and write-1-to-clear in the same cycle
      - The bit stays set, so no event is lost.
+   * - AXI4-Lite write and read both accepted and waiting
+     - The write is carried out first.
    * - AXI4-Lite write to ``MESH_BOUNDS`` while packets are in flight
      - Route computations from the next cycle use the new bounds. Software
        must change the bounds only while no collective is in flight.
@@ -689,27 +768,40 @@ Where requests meet
 Resets
 ------
 
-Each reset input has a two-flop synchronizer in its own clock domain.
-Below, edge R is the first ``clk_core`` rising edge at which the first
-synchronizer flop samples ``rst_core_n`` high, and edge C is the first
-``clk_cfg`` rising edge at which ``rst_cfg_n`` is sampled high. Internal
-reset is released after edge R+1 (or C+1), so flops with a synchronous reset
-leave reset at edge R+2 (or C+2).
+Each reset input has a two-flop synchronizer in its own clock domain, so
+the synchronized reset follows the pin by two edges of that clock. Below,
+edge R is the first ``clk_core`` rising edge at which the first synchronizer
+flop samples ``rst_core_n`` high, so the synchronized core reset rises at
+edge R+1 and flops with a synchronous reset leave reset at edge R+2. Edge C
+is the first ``clk_cfg`` rising edge at which the first flop samples
+``rst_cfg_n`` high, so the synchronized cfg reset rises at edge C+1.
 
 A core reset alone (with ``clk_cfg`` logic running) drops every flit, open
 reduction, outstanding AXI transaction and offload operation in the block,
 and resets the configuration registers, ``STATUS`` and the counters. The
 cluster's side of ``axi_slv_``, ``axi_mst_`` and ``fpu_`` must be reset by the
 same ``rst_core_n``, and the whole mesh must be reset at once, so no burst,
-operation or credit crosses the reset. While the core reset is active, the
-AXI4-Lite port holds ``awready``, ``wready`` and ``arready`` low. A transfer
-accepted before the core reset completes after the core reset ends. The tile
-coordinate comes from the straps, so routing is correct from the first cycle
-after reset.
+operation or credit crosses the reset. The tile coordinate comes from the
+straps, so routing is correct from the first cycle after reset. Every ready
+output of ``axi_slv_`` and ``axi_mst_`` is a flop. It goes low at the first
+``clk_core`` edge that samples the synchronized core reset low and rises at
+edge R+2. The AXI4-Lite side behaves as follows:
 
-A cfg reset alone abandons the AXI4-Lite transfer in progress and leaves
-routing, configuration, ``STATUS`` and the counters unchanged. The core
-side ignores any toggle change that the cfg reset causes.
+* ``awready``, ``wready`` and ``arready`` go low at the first ``clk_cfg``
+  edge that samples the synchronized core reset low.
+* The register logic enters reset two ``clk_core`` cycles after the
+  synchronized core reset falls, when every ready is already low, and
+  leaves it one ``clk_core`` cycle after the synchronized core reset rises.
+* A B or R response already owed can still be taken during the reset.
+* A transfer accepted but not yet carried out waits, and is carried out
+  right after the reset, against the reset values.
+
+A cfg reset alone drives ``awready``, ``wready``, ``arready``, ``bvalid``
+and ``rvalid`` low from the ``clk_cfg`` edge at which the synchronized cfg
+reset falls. The transfer in progress is abandoned without a response. A
+write accepted before the pin falls is still carried out. Routing,
+configuration, ``MESH_BOUNDS``, ``STATUS`` and the counters are untouched,
+and the core side ignores any toggle change that the cfg reset causes.
 
 No port accepts a transfer while the logic behind it is in reset. The first
 accepted transfer after each reset is:
@@ -721,29 +813,31 @@ accepted transfer after each reset is:
      - After a core reset
      - After a cfg reset
    * - ``link_d_in_*`` (flit)
-     - the flit presented in the cycle that ends at edge R+2
+     - the flit presented in the cycle that ends at edge R+2, which is the
+       second ``clk_core`` cycle after ``rst_core_n`` rises at the pin. A
+       flit presented earlier is ignored.
      - every cycle (not affected)
    * - ``link_d_in_credit``
      - pulses from the cycle that ends at edge R+2
      - every cycle (not affected)
    * - ``axi_slv_`` AW, W, AR
-     - to be measured (``awready``, ``wready`` and ``arready`` are low
-       through edge R+2)
+     - the transfer in the cycle that ends at edge R+3 (ready from edge R+2)
      - not affected
    * - ``axi_mst_`` B, R
-     - to be measured (``bready`` and ``rready`` are low through edge R+2)
+     - the transfer in the cycle that ends at edge R+3 (ready from edge R+2)
      - not affected
    * - ``fpu_rsp_valid``
      - only responses to requests issued after edge R+2 are taken
      - not affected
    * - ``cfg_`` AW, W, AR
-     - to be measured (ready signals are low while the core reset is
-       active)
-     - to be measured (ready signals are low through ``clk_cfg`` edge C+2)
+     - the ready signals rise at the first ``clk_cfg`` edge after edge R+1,
+       and the first transfer is accepted at the next ``clk_cfg`` edge
+     - the ready signals rise at edge C+1, the second ``clk_cfg`` edge after
+       the pin rises, and the first transfer is accepted at edge C+2
 
-A neighbor releases its reset in the same cycle, and the earliest flit it
-can send leaves its output register several cycles after that, so no flit
-reaches a link input before the input leaves reset.
+A neighbor with the same synchronizer, reset from the same tree, sends no
+flit earlier than that, so no flit is lost at a link input after a
+mesh-wide core reset.
 
 Software bounds
 ---------------

@@ -6,8 +6,8 @@ accelerator. It contains a five-port router (north, east, south, west and
 local), the network interface (NI) between the router and the cluster's AXI4
 ports, a reduction unit with its own integer unit and an offload port to the
 cluster's SIMD FPUs, and an AXI4-Lite register block. The block is built on
-ASAP7 at 1.06 GHz as one flat level, ``arles_rtr``. It has about 50,000
-cells and 14 SRAM macros.
+ASAP7 at 1.06 GHz as one flat level, ``arles_rtr``. It is planned at about
+50,000 cells and has 14 SRAM macros.
 
 The router moves 256-bit flits with a 28-bit header over credit-based links
 with two virtual channels (VCs), at one flit per port per cycle. A multicast
@@ -41,14 +41,15 @@ on its own port, so every path between the two domains is timed as a
 synchronous path and no synchronizer sits between them. The cluster must
 deliver both clocks edge aligned at the pins. The AXI4-Lite side holds only
 the handshake, the address and data holding registers and a request toggle.
-The core side samples the toggle once per ``clk_cfg`` cycle, performs the
-access and returns an acknowledge toggle with the read data held.
+The core side registers the toggle, performs the access once and returns an
+acknowledge toggle with the read data held.
 
 ``rst_core_n`` and ``rst_cfg_n`` are asynchronous, active-low inputs. Each
 passes a two-flop synchronizer wrapper in its own domain. Every other flop
 has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 What each reset does alone, and the first cycle at which each port accepts a
-transfer afterwards, are given in the interface specification.
+transfer afterwards, are given in the Arles-RTR interface specification,
+Resets.
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
 and both clocks run at 10 ns (100 MHz). Capture uses the ``func``
@@ -67,10 +68,12 @@ Units
      - Contents
    * - Input queue (north, east, south, west)
      - link input register, route compute, data queue in two 64x256 macros,
-       header queue in one 128x64 two-port macro, two header registers per VC
+       header queue in one 128x64 two-port macro, two header registers per VC,
+       one-flit staging register
    * - Local input
-     - NI injection registers and merged reduction results, round robin at
-       packet boundaries
+     - two-entry buffers for NI requests, NI responses and merged reduction
+       results, a pick lane into the reduction unit and a crossbar lane into
+       the switch allocator
    * - Switch allocator
      - one offered VC per input, round-robin arbitration per output, credit
        counters, output-VC locks, all-or-nothing multicast grants
@@ -79,7 +82,7 @@ Units
    * - Reduction unit
      - pick-and-match loop, 64-entry open-reduction table, partial sums in two
        64x256 macros, integer unit with ``INT_LANES`` 32-bit lanes, offload
-       registers, issue delay line
+       registers, issue delay line, 3-slot result buffer
    * - NI
      - AXI4 slave to flits, flits to AXI4 master with a 16-entry outstanding
        table, ejection buffer of 6 flits per VC, barrier release
@@ -90,10 +93,11 @@ Units
 Switching is wormhole per VC, and a flit leaves on the VC it arrived on. VC0
 carries requests (writes with their data, reads, multicast writes, reduction
 contributions and barrier arrivals). VC1 carries responses (B, R and the
-per-destination B of a multicast). Because a response never waits for a
-request, and every interface always takes responses, the two message classes
-cannot block each other. Each link advertises 64 credits per VC, and a credit
-returns when a flit leaves the input queue.
+per-destination B of a multicast) and barrier releases. Because a response
+never waits for a request, and every interface always takes responses, the
+two message classes cannot block each other. Barrier releases are the one
+exception (see `Known limitations`_). Each link advertises 64 credits per
+VC, and a credit returns when a flit leaves the input queue.
 
 Routing
 ~~~~~~~
@@ -103,16 +107,16 @@ until its column matches, then north or south, then to the local output. A
 multicast forks at each router to every output behind which a matching tile
 lies, and to the local output when this tile matches. A flit that travels in
 Y never turns back to X. The exact fork and expected-input rules are given in
-the interface specification.
+the Arles-RTR interface specification, Routing.
 
 A multicast flit is granted only when it wins all its outputs in the same
 cycle, each with a credit on its VC and the output VC free or locked to it.
 All outputs of a router rank competing multicasts by one shared order (age,
 then one rotating multicast pointer), so two multicasts with overlapping
-targets can never each hold part of what the other needs. A multicast head
-that holds a credit on each of its outputs and waits only for output locks
-keeps new single-output heads off those outputs until it is granted. The
-reservation is limited to that case because a wider one deadlocks (see
+targets can never each hold part of what the other needs. The oldest waiting
+multicast head also reserves its outputs against new single-output heads,
+but only under the credit condition given in the Arles-RTR interface
+specification, Where requests meet. A wider reservation deadlocks (see
 `Protocol model results`_).
 
 A reduction's contributors are the tiles that match ``src`` under the masks,
@@ -131,57 +135,85 @@ run records.
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Cycle
      - Stage
+   * - 0
+     - ``in_valid`` and the flit are at the input pins. The link input
+       register captures them at the end of the cycle (edge 1).
    * - 1
-     - The link input register captures the flit.
+     - The flit is written to a data bank. Its descriptor goes to the
+       header macro, and straight into the header register of an empty VC.
    * - 2
-     - The flit is written to a data bank. Its header and route go to the
-       header macro, or straight into the header register of an empty VC.
-   * - 3
      - Allocation. Each input offers one VC, the switch allocator or the
        reduction pick grants it, and the grant and read address are
        registered.
-   * - 4
+   * - 3
      - The data macro is read at the registered address.
-   * - 5
-     - The read data passes the crossbar into the output register beside the
+   * - 4
+     - ``rd_flit`` passes the crossbar into the output register beside the
        output pins.
+   * - 5
+     - The flit is at the output pins.
 
-An input alternates between its VCs in every cycle in which its offer was
-not granted, so a VC whose output is blocked cannot stall the other VC. Two
-header registers per VC let the same VC win in every cycle.
+An input with a flit ready on both VCs offers them in alternate cycles, so a
+VC whose output is blocked cannot stall the other VC. When only one VC has
+flits, its two header registers let it be offered in every cycle. The testbench
+measures the five-cycle head latency directly (`Testbench results`_). A flit
+from the NI reaches the output pin four cycles after the local input accepts
+it, one cycle less than from a link pin, because the local input has no
+link input register.
 
-Input queue banks
-~~~~~~~~~~~~~~~~~
+Input queue
+~~~~~~~~~~~
 
 The two data macros of an input form one pool of 128 slots shared by both
-VCs. In each cycle at most one bank is read and the other is written. The
-read is fixed one cycle ahead by allocation, so the write side knows which
-bank is free before the cycle starts. The arriving flit goes to the lowest
-free row of the bank that is not read.
+VCs. Each VC owns a 32-row ring in each bank (VC *v* in rows 32\ *v* to
+32\ *v* + 31) with its own write and read pointers, so a VC holds at most 32
+flits in one bank. In each cycle at most one bank is read. The read is fixed
+one cycle ahead by allocation, so the write side knows before the cycle which
+bank is free.
 
-A VC may hold at most 32 flits in one bank. Because a VC has 64 credits, one
-bank always has room for a flit that arrives, but it may be the bank that is
-being read. Such a flit is placed in a one-flit staging register with a row
-reserved in the other bank. The staging rule is:
+An arriving flit is written to a bank that is neither read nor taking the
+staging register's write in that cycle, and in which its VC has room. When
+both banks qualify, it goes to the one where its VC holds fewer flits. When
+neither qualifies, the flit goes to the one-flit staging register, and its
+row is reserved at once. The staging rules are:
 
-* The staged flit has priority on the write port in the next cycle.
-* In the cycle in which the staging register is loaded, allocation already
-  keeps the next read off the bank of the staged flit, so the staged flit is
-  always written in the next cycle.
-* An arriving flit that finds the write port taken by the staged flit takes
-  the staging register as it empties.
+* The staged flit is written in the next cycle in which its bank is not read.
+  With the offer rules below, that is always the cycle right after loading.
+* Offer rule 1. From the cycle in which a flit is staged, the input offers
+  no flit that sits in the staged flit's bank.
+* Offer rule 2. A flit in bank *b* is not offered when the flit just granted
+  is also in bank *b* and some VC holds 31 or more flits in the other bank.
+  Two reads of bank *b* in a row could otherwise meet two arrivals that can
+  only go to bank *b*.
 
-The pipeline model shows why allocation must react in the same cycle. If it
-leaves the bank unread only from the following cycle, the bank can be read
-twice in a row while the staging register is full, and the next flit of the
-same VC is lost.
+The pipeline model shows why rule 1 must act in the cycle of staging. If
+allocation avoids the bank only from the following cycle, the bank can be
+read twice in a row while the staging register is full, and the next flit
+of the same VC is lost.
 
-The header macro keeps VC0 in rows 0 to 63 and VC1 in rows 64 to 127, one row
-per credit. An entry holds the side field, the slot number, the route, the
-expected inputs and the reduce, head and last bits. Flits of one VC are read
-in the order of the header queue, whichever bank they are in.
+The header macro holds a 52-bit descriptor for every flit (side field, bank,
+last, head, index in the packet, route, multicast, reduce and expected
+inputs), with VC0 in rows 0 to 63 and VC1 in rows 64 to 127. Each VC has two
+header registers, and the macro's read output serves as a third holding
+slot. The header register of an empty VC is loaded directly from the link
+input register in the cycle of the write. Flits of one VC are offered in the
+order of the header queue, whichever bank they are in.
+
+Local input
+~~~~~~~~~~~
+
+The local input takes NI requests (VC0), NI responses (VC1) and merged
+reduction results (VC0), each through a two-entry buffer. It offers two lanes
+in the same cycle. The pick lane carries the NI's reduction contributions,
+which are the VC0 packets that route compute sends to the reduction pick, to
+input 4 of the reduction unit. The crossbar lane carries merged results, the
+NI's other VC0 packets and its VC1 responses to input 4 of the switch
+allocator. On the crossbar lane VC0 never interleaves two packets, because
+output-VC locks are keyed by input, so NI requests and results alternate at
+packet boundaries. The oldest NI request sits in one lane at a time, so the
+NI's order is kept across the lanes.
 
 Reduction unit
 ~~~~~~~~~~~~~~
@@ -193,48 +225,64 @@ one cycle, because its next pick depends on that entry. An operation is
 either the first two contributions of an entry, taken from two inputs
 through two 256-bit five-way selects, or one contribution with the stored
 partial sum. A contribution is stored without an operation only when no
-partner is offered. So *n* flows cost *n* - 1 operations and give one result
-flit every *n* - 1 cycles. The NI's head flit is offered to the pick like any
-input, and merged results take the crossbar's local slot.
+partner is offered. So *n* flows cost *n* - 1 operations. The NI's
+contributions reach the pick through the local input's pick lane, and merged
+results leave through its crossbar lane.
+
+A head flit needs a lookup in the table, which takes two cycles. The first
+stage picks one input with a new head and registers its header, and the
+second compares that header with all 64 entries. Two inputs that offer heads
+with the same header are paired in the pick cycle without a lookup, provided
+that no head entry is unsent and no input has a head waiting for its entry.
+The argument that such heads belong to one packet with no entry yet is kept
+beside the pairing logic in ``red_table``. The entries of one packet are
+linked in index order, so a body flit finds its entry from the previous
+flit's entry and needs no search.
 
 Every entry has a row in both partial-sum macros. All partial-sum writes
 (stores, integer results and FPU results) pass one write stage at a fixed
 offset from their pick, aligned with the FPU's return. Each cycle therefore
 has at most one read and one write, and the write goes to the bank that is
-not read in that cycle. The offset follows from the offload path:
+not read in that cycle. With P as the pick cycle, the offset follows from the
+offload path:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle after the pick
+   * - Cycle
      - Step
-   * - 0
+   * - P
      - pick, match and entry update
-   * - 1
+   * - P + 1
      - partial-sum read (when the operation uses the stored partial)
-   * - 2
-     - operands from the input queues and the partial-sum macro reach the
-       offload registers
-   * - 3
+   * - P + 2
+     - operands from the input queues and the partial-sum macro are loaded
+       into the offload registers at the end of the cycle
+   * - P + 3
      - ``fpu_req_valid`` and the operands at the pins
-   * - 3 + ``FPU_LATENCY``
-     - ``fpu_rsp_valid`` at the pins (7 at the default latency of 4)
-   * - 4 + ``FPU_LATENCY``
-     - partial-sum write, for every kind of operation (8 by default)
+   * - P + 3 + ``FPU_LATENCY``
+     - ``fpu_rsp_valid`` at the pins
+   * - P + 4 + ``FPU_LATENCY``
+     - partial-sum write, for every kind of operation
 
-An entry stays busy from its pick until its write. A response on
-``fpu_rsp_valid`` is taken only in the cycle that the issue delay line
-expects, so responses to requests issued before a reset are dropped. When
-the entry's received inputs equal its expected inputs, the finished result
-is read back through the pick's slot (the pick issues no operation in that
-cycle) and sent toward the root as part of one packet, in index order and
-head first. At 8 lanes the integer unit takes one flit per cycle, and at 4
-lanes one flit per two cycles.
+The integer unit takes its operands from the offload registers and delays
+its result to the cycle of the FPU's return, so one result register feeds
+the write stage for both. Below 8 lanes (4 in the shipped block) the integer
+unit needs two passes per flit, so the pick issues no operation in the cycle
+after an integer operation. A head flit is copied, not combined, and needs
+one pass. An entry stays busy from its pick until its write.
 
-A contribution that finds the table full waits and sets the sticky
-``STATUS.TABLE_FULL`` bit. The table has 64 entries, so software must keep
-the number of open reductions times their length in flits at or below 64 at
-every router.
+A head's partial sum keeps the packet's header in bits 255:228, so the
+result sender needs no header store of its own. This is why the data of a
+reduction head, the AW descriptor, must be zero above bit 64. When the
+entry's received inputs equal its expected inputs, the finished result is
+read back through the pick's partial-sum read, in a cycle in which the pick
+issues no operation on a stored partial. It is sent toward the root in index
+order, head first, as one packet. Results leave through a 3-slot result buffer, which covers the two
+reads in flight and the slot at the local input at one flit per cycle.
+
+A contribution that finds the table full waits at its input. The table has
+64 entries, which fixes the software bound on open reductions.
 
 Memories
 --------
@@ -402,8 +450,11 @@ Size
    * - Total
      - about 50,000
 
-``INT_LANES`` (4 to 8, planned 8) is set after the first synthesis to come
-nearest 50,000 cells.
+The plan left ``INT_LANES`` (4 to 8, planned 8) to be set after the first
+synthesis, to come nearest 50,000 cells. That synthesis, with 8 lanes, gave
+about 112,000 cells. ``INT_LANES`` is therefore 4, the accepted value nearest
+the plan. The cell counts of the shipped netlist are given with the synthesis
+runs.
 
 Throughput
 ----------
@@ -411,27 +462,21 @@ Throughput
 Every port moves one flit per cycle when its output has credits. The local
 output's credit loop is 5 to 6 cycles, so the ejection buffer holds 6 flits
 per VC (the counted loop plus one) to keep one flit per cycle flowing into
-the cluster. A reduction of *n* flows gives one flit every *n* - 1 cycles,
-because the offload port takes one operand pair per cycle. A five-flow FP32
-reduction therefore gives one flit per four cycles, which is the reference
-(100%) of the ``reduce_throughput_pct`` figure. With ``INT_LANES`` = 4 an
-integer reduction gives at most one flit per two cycles.
+the cluster. A reduction of *n* flows costs *n* - 1 operations, and the
+offload port takes one operand pair per cycle, so FP32 and BF16 reductions
+run at one flit every *n* - 1 cycles. A five-flow FP32 reduction therefore
+gives one flit per four cycles, which is the reference (100%) of the
+``reduce_throughput_pct`` figure. The integer unit's two passes at 4 lanes
+halve the integer rate. The rates that you can verify are given in the
+Arles-RTR interface specification, Reductions and the table.
 
 Software bounds
 ---------------
 
-The base revision is deadlock free only while software keeps these bounds.
-The interface specification repeats them with the registers that report a
-breach.
-
-* The open reductions at any router, each counted by its length in flits,
-  sum to at most 64.
-* Multicast, reduction, barrier and release packets are at most 32 flits
-  (head and 31 beats), half of a VC's credits. The NI cuts longer bursts.
-* Every tile of a reduction's contributor set contributes every flit of the
-  reduction, with the same header and length. A missing contribution keeps
-  its entries open.
-* A collective's masks stay within ``MESH_BOUNDS``.
+The base revision is deadlock free only while software keeps the bounds
+given in the Arles-RTR interface specification, Software bounds. The table
+size sets the bound on open reductions, and the credits per VC set the
+32-flit limit on collective packets (see `Protocol model results`_).
 
 Protocol model results
 ----------------------
@@ -551,15 +596,21 @@ The models found these faults, and the plan was settled as follows:
 
 The models also settled points that the plan left open. Finished reduction
 results are read back through the pick's slot, so the one read per cycle
-holds. The local input's request VC alternates between the NI and the
-reduction results at packet boundaries only, and a result packet waits for
-the NI's packet in progress. A response is taken by the interface whenever
-it arrives.
+holds. The packet-boundary rule for VC0 at the local input (see
+`Local input`_) also comes from the message model. A response is taken by
+the interface whenever it arrives.
 
 What the models leave out:
 
 * Barriers and their release multicast. A barrier is a reduction followed by
-  a multicast, and each is checked on its own.
+  a multicast, and each is checked on its own. The release's use of the
+  cluster write path is not modelled (see `Known limitations`_).
+* The local input's two lanes. The message model has one VC0 queue at the
+  local input, shared by the NI's packets and the merged results.
+* Offer rule 2 and the choice of the emptier bank. The pipeline model grants
+  from the queue state of the same cycle, while the RTL registers its offers
+  a cycle ahead, which adds the case that rule 2 covers. These rules are
+  covered by the testbench runs only.
 * AXI4 ID ordering, more than one outstanding response per interface, and
   resets.
 * All three traffic groups at once. Multicasts, reductions and unicast
@@ -572,3 +623,72 @@ What the models leave out:
   flit leaves the queue, and an interface takes a flit that needs no
   response slot as it arrives. Both find every deadlock that a later step
   finds, because more credits and earlier delivery never disable a grant.
+
+Known limitations
+-----------------
+
+A barrier release travels on VC1 but is written into the cluster through
+the same AW and W registers as the VC0 writes from the mesh. The release
+takes them at a packet boundary, ahead of waiting VC0 writes, and the NI
+keeps one outstanding-table entry spare for it. A release can still wait for
+a VC0 burst that is already on W. A unicast burst finishes on its own
+wormhole path, but the rest of a multicast or reduction result burst can
+wait for the VC0 ejection of other tiles, so the release then depends on
+VC0 progress elsewhere. Whether this dependence can close a deadlock cycle
+is open, and neither model covers it.
+
+Testbench results
+-----------------
+
+The self-checking testbench drives every port of one tile, with bus models
+for the cluster, the FPU and the four neighbors, and checks the block
+against a transaction-level reference model. You select a run with
+``+test=NAME``. The figures below are from the sign-off bench run on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Figure
+   * - ``workload``
+     - sustained permutation traffic on all five inputs, including local
+       writes, releases and reduction contributions
+     - ``port_throughput_pct`` 99.9
+   * - ``latency``
+     - uncontended heads on straight and turning routes between the links,
+       on both VCs, and one local injection and ejection
+     - ``head_latency_cycles`` 5
+   * - ``reduce``
+     - five-flow FP32 (``reduce_throughput_pct``, percent of one flit per
+       four cycles), five-flow and two-flow INT32, two-flow FP32 and
+       four-flow BF16, each held to 99% of its own rate
+     - ``reduce_throughput_pct`` 101.9
+   * - ``mixed``
+     - every reduction op, INT32 and FP32 in flight together, a lone
+       contribution forwarded unmerged
+     -
+   * - ``mcast``
+     - forks, crossing full-mesh multicast bursts, same-cycle multicasts
+       with overlapping targets, an empty match set, barriers at and
+       through this tile
+     -
+   * - ``axi``
+     - ID ordering, mixed reads and writes, the outstanding table, a 64-beat
+       multicast cut into packets, a 64-beat write into this tile, reserved
+       ops
+     - ``local_output_pct`` 100
+   * - ``reset_core``, ``reset_cfg``
+     - each reset alone in mid-traffic, and an access in the first cycle
+       after it ends
+     -
+   * - ``regs``
+     - reset values, access rules, counters, ``MESH_BOUNDS`` and ``STATUS``
+     -
+   * - ``table``
+     - reductions in opposite orders within and past the table bound
+     -
+   * - ``random``
+     - mixed traffic with back-pressure on every port (``+seed=16`` and
+       ``+seed=2``)
+     -
