@@ -160,6 +160,11 @@ module input_queue #(
   logic [5:0] read_pointer  [2][2];
   logic [5:0] occupancy     [2][2];
   logic       room          [2][2];
+  logic       arriving      [2];
+  logic [6:0] held          [2];
+  logic       full_next     [2][2];
+  logic       one_more      [2];
+  logic       two_more      [2];
   logic       danger        [2];
 
   always_comb begin
@@ -171,16 +176,28 @@ module input_queue #(
     end
   end
 
-  // A second read in a row of bank b could meet two arrivals that both need b
-  // while a VC is nearly full in the other bank, so such a read is not offered.
+  // count flits held and credits left per VC
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      arriving[v] = link_valid && link_vc == 1'(v);
+      held[v] = 7'(occupancy[v][0]) + 7'(occupancy[v][1]) + 7'(arriving[v]);
+      one_more[v] = held[v] <= 7'd63;
+      two_more[v] = held[v] <= 7'd62;
+      for (int b = 0; b < 2; b++) begin
+        full_next[v][b] = occupancy[v][b][5] || (&occupancy[v][b][4:0] && arriving[v]);
+      end
+    end
+  end
+
+  // Two reads of bank b in a row overrun the staging register only when the
+  // next two arrivals both find their VC at 32 flits in the other bank. A VC
+  // can still receive at most 64 minus the flits it holds, because its credits
+  // return only on a grant, so a full VC never counts here.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      danger[b] = 1'b0;
-      for (int v = 0; v < 2; v++) begin
-        if (occupancy[v][1-b][5] || &occupancy[v][1-b][4:0]) begin
-          danger[b] = 1'b1;
-        end
-      end
+      danger[b] = (full_next[0][1-b] && two_more[0])
+                  || (full_next[1][1-b] && two_more[1])
+                  || (full_next[0][1-b] && full_next[1][1-b] && one_more[0] && one_more[1]);
     end
   end
 
@@ -487,7 +504,7 @@ module input_queue #(
   logic [31:0] offer_side;
 
   // Keep a bank unread while a staged flit waits for it, and avoid a second
-  // read in a row of a bank when the other bank is nearly full for a VC.
+  // read in a row of a bank when two arrivals could both need it.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       forbid[b] = (stage_next_valid && stage_next_bank == 1'(b))
