@@ -187,3 +187,79 @@ review findings.
        lost). Testbench ``workload`` and ``random``, which hold the input
        queues near full under output back-pressure. No directed case forces
        the staging register.
+
+Review of the changes after the plan
+------------------------------------
+
+The changes made after the plan review (two-lane local input, the barrier
+release on VC1, the input-queue rings and offer rules, the two-cycle head
+lookup with pairing, the credit-held multicast reservation and
+``INT_LANES`` = 4) were reviewed the same way, by a reviewer who read only
+the requirements, the plan, the earlier review and the current
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Row y=0, tiles S=(0,0), U=(2,0), T=(3,0). T's cluster keeps 15 long
+       reads open at U, which fills U's outstanding table. A multicast from
+       S to U and T starts its W burst at T and stalls at U, so T's W
+       channel stops mid-burst. A barrier release at the head of T's VC1
+       ejection waits for that W channel, the R packets from U to T queue
+       behind it, U cannot inject R and its table never frees.
+     - high
+     - The release leaves the VC1 ejection queue for a release register of
+       its own, so responses behind it keep draining. Software bounds: a
+       barrier contribution is one beat (longer ones are answered SLVERR),
+       and a tile has at most one barrier whose release it has not
+       received.
+     - NI unit cases with a release parked while AW/W is held mid-burst and
+       R packets behind it. No testbench run builds the three-tile case,
+       and the message model does not model the release's write path.
+   * - 15
+     - Two open reductions with one header (a burst cut into packets, or
+       back-to-back reductions of one group). A head that matched an entry
+       already holding its input, or the younger of two matching entries,
+       merged flits of different packets.
+     - high
+     - No change needed. A head joins the open head entry of its header
+       only when that entry lacks its input, and otherwise waits at its
+       input until that entry has been sent and freed, so a header has at
+       most one open head entry.
+     - Reduction unit cases with one input one and two packets ahead, and
+       back-to-back reductions to different addresses; two deliberately
+       broken tables fail them. Testbench ``reduce``, ``mixed`` and
+       ``table``. Not in the message model.
+   * - 16
+     - In revision ``eco_a`` the grant needs two credits per target, so a
+       reservation held at one credit is again a reservation that waits for
+       credits, which row 12 shows to deadlock.
+     - high (``eco_a``)
+     - The ECO A patch must raise the reservation threshold with the grant
+       threshold.
+     - Open: the ECO A patch is not written yet.
+   * - 17
+     - A VC parked at 64 flits made offer rule 2 forbid every back-to-back
+       read of one bank, and a stream on the other VC through the same
+       input fell to 74 to 83% of its share.
+     - medium
+     - Rule 2 counts a VC only when it can still receive the flits that
+       would need the staging register. Note that the input alternates its
+       two VCs, so a stream beside a parked VC gets about half of the port.
+     - Input-queue unit cases with VC1 parked at 64 and at 62 flits while
+       VC0 streams. The half-rate share is an open weakness (see the
+       specification, Input queue).
+   * - 18
+     - The outline of the plan (283 x 189 um) assumed 50,000 cells; the
+       first synthesis gave about 112,000.
+     - medium
+     - The floorplan script sizes the core from the synthesized area at 46%
+       utilization; the outline is fixed at RTL freeze.
+     - The floorplan log of every run and the CI floorplan check.

@@ -156,7 +156,9 @@ run records.
      - The flit is at the output pins.
 
 An input with a flit ready on both VCs offers them in alternate cycles, so a
-VC whose output is blocked cannot stall the other VC. When only one VC has
+VC whose output is blocked cannot stop the other VC. It does take every other
+offer, so a stream beside a blocked VC gets about half of the port until the
+blocked VC moves again. When only one VC has
 flits, its two header registers let it be offered in every cycle. The testbench
 measures the five-cycle head latency directly (`Testbench results`_). A flit
 from the NI reaches the output pin four cycles after the local input accepts
@@ -179,14 +181,17 @@ both banks qualify, it goes to the one where its VC holds fewer flits. When
 neither qualifies, the flit goes to the one-flit staging register, and its
 row is reserved at once. The staging rules are:
 
-* The staged flit is written in the next cycle in which its bank is not read.
-  With the offer rules below, that is always the cycle right after loading.
+* The staged flit is written in the next cycle in which its bank is not read,
+  which is the cycle right after loading or, when a VC takes its last credit
+  into a bank pair that rule 2 allows, the cycle after that.
 * Offer rule 1. From the cycle in which a flit is staged, the input offers
   no flit that sits in the staged flit's bank.
 * Offer rule 2. A flit in bank *b* is not offered when the flit just granted
-  is also in bank *b* and some VC holds 31 or more flits in the other bank.
-  Two reads of bank *b* in a row could otherwise meet two arrivals that can
-  only go to bank *b*.
+  is also in bank *b* and either one VC will hold 32 flits in the other bank
+  with room for two more flits, or both VCs will hold 32 there with room for
+  one more each. Two reads of bank *b* in a row could otherwise meet two
+  arrivals that can only go to bank *b*. A VC that cannot receive such
+  arrivals, because its credits are spent, does not count.
 
 The pipeline model shows why rule 1 must act in the cycle of staging. If
 allocation avoids the bank only from the following cycle, the bank can be
@@ -235,7 +240,12 @@ second compares that header with all 64 entries. Two inputs that offer heads
 with the same header are paired in the pick cycle without a lookup, provided
 that no head entry is unsent and no input has a head waiting for its entry.
 The argument that such heads belong to one packet with no entry yet is kept
-beside the pairing logic in ``red_table``. The entries of one packet are
+beside the pairing logic in ``red_table``. A head joins the open head entry
+of its header only when that entry lacks its input. A head whose input that
+entry already holds (the next packet of a cut burst, or the next reduction of
+the same group) waits at its input until the entry has been sent and freed.
+A header therefore has at most one open head entry, and its packets are
+merged and sent in the order in which every input sends them. The entries of one packet are
 linked in index order, so a body flit finds its entry from the previous
 flit's entry and needs no search.
 
