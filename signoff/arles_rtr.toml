@@ -39,3 +39,23 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through its own two-flop synchronizer"
+
+# Port budgets that the specification leaves to the implementation
+# The straps are static; they get the budget of the other south-edge core-clock inputs.
+[[timing.port]]
+name = "tile_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+# Shift mode runs both clocks at 10 ns; every port gets 3 ns of its clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

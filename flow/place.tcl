@@ -1,0 +1,172 @@
+# Arles-RTR placement
+set corners ss
+source flow/setup.tcl
+load_design $build_dir/3_pdn.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Swap each flop for its scan twin, keeping its name, connections and region. The scan pins are joined
+# after global placement, so that the placer's timing repair never sees the enable's 20,000 loads.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFFHQNx[123])(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flop suffix]} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster [dict get $scan_swap $flop]$suffix]
+  set name [$inst getName]
+  set group [$inst getGroup]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $connections {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
+  incr swapped
+}
+puts "Swapped $swapped flops for SDFH"
+global_connect
+
+# Routing layers, also for the placer's congestion estimate
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Place at the slow corner, driven by routability and, when set, by timing
+# Each timing pass of the placer rebuffers every net, about 50 minutes at 100,000 cells, so there is
+# one pass, and its changes are not kept: repair_design below buffers for real.
+set timing_args {}
+if {$place_timing_driven} {
+  set timing_args {-timing_driven -timing_driven_net_reweight_overflow 30 -keep_resize_below_overflow 0}
+}
+global_placement -routability_driven -density $place_density {*}$timing_args
+
+# Clock domain of a flop: follow its clock pin back through clock gates to a clock port
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set gate [$driver getInst]
+    set input [expr {[$gate findITerm CLK] ne "NULL" ? [$gate findITerm CLK] : [$gate findITerm A]}]
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Stitch the scan chains by clock domain. The flops of a domain are ordered along a snake through the
+# rows and cut into equal chains, shared out between the domains by flop count, at least one each. No chain ends on the
+# first stage of a synchronizer, which would break its crossing check.
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    dict lappend domains [clock_port $inst] $inst
+  }
+}
+set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+set total [tcl::mathop::+ {*}[lmap {port flops} $domains {llength $flops}]]
+set sizes [lsort -integer -index 1 [lmap {port flops} $domains {list $port [llength $flops]}]]
+set chain 0
+foreach entry $sizes {
+  set port [lindex $entry 0]
+  set flops [dict get $domains $port]
+  set share [expr {max(1, round($chain_count * double([llength $flops]) / $total))}]
+  if {$entry eq [lindex $sizes end]} {
+    set share [expr {$chain_count - $chain}]
+  }
+  set ordered {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / (2.7 * $dbu))}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $entry 2}]
+  set length [expr {double([llength $ordered]) / $share}]
+  for {set part 0} {$part < $share} {incr part} {
+    set members [lrange $ordered [expr {round($part * $length)}] [expr {round(($part + 1) * $length) - 1}]]
+    if {[llength $members] > 1 && [string match *_sync.* [[lindex $members end] getName]]} {
+      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $members {
+      [$inst findITerm SE] connect $scan_enable
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+    puts [format "Chain %2d on %-8s %5d flops" $chain $port [llength $members]]
+    incr chain
+  }
+}
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Hold SLVT to its share of the cells by moving the SLVT cells with the most slack to LVT
+set slvt {}
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    lappend slvt $inst
+  }
+}
+set excess [expr {[llength $slvt] - int($slvt_max_share * $cells)}]
+if {$excess > 0} {
+  set ranked {}
+  foreach inst $slvt {
+    set slack 1e30
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+      }
+    }
+    lappend ranked [list $slack $inst]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 $excess-1] {
+    set inst [lindex $entry 1]
+    regsub {_SL$} [[$inst getMaster] getName] {_L} lvt
+    $inst swapMaster [[ord::get_db] findMaster $lvt]
+  }
+}
+puts [format "SLVT: %d of %d cells (%.1f%%) after moving %d to LVT" \
+  [expr {[llength $slvt] - max(0, $excess)}] $cells \
+  [expr {100.0 * ([llength $slvt] - max(0, $excess)) / $cells}] [expr {max(0, $excess)}]]
+
+# Legalize
+detailed_placement -max_displacement $place_max_displacement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/4_place.odb
+
+# Reports at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} > $report_dir/4_place_setup.txt
+report_checks -path_delay max -group_path_count 50 -format end > $report_dir/4_place_endpoints.txt
+report_worst_slack -max > $report_dir/4_place_summary.txt
+report_tns -max >> $report_dir/4_place_summary.txt
+report_design_area >> $report_dir/4_place_summary.txt
+report_cell_usage -file $report_dir/4_place_cells.txt
+puts [exec cat $report_dir/4_place_summary.txt]
+
+# Estimate congestion by a global route that is not kept
+if {$congestion_estimate} {
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+  global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
+    -congestion_report_file $report_dir/4_place_congestion.rpt
+}

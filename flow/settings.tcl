@@ -1,0 +1,83 @@
+# Arles-RTR flow settings
+
+# Design
+set design_top arles_rtr
+set rtl_dir rtl
+set build_dir build/arles_rtr
+set report_dir $build_dir/reports
+set threads 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set macro_cells {fakeram7_64x256 fakeregfile_128x64}
+
+# Synthesis
+# LVT comes first: it gives the flops and the tie cells.
+set vt_flavors {L R SL}
+set clock_period_ps 943
+set abc_driver_cell BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
+set tie_low_cell {TIELOx1_ASAP7_75t_L L}
+# DFFHQx4 has no scan twin, so plain flops must map to DFFHQN, which is swapped for SDFH before placement.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set slvt_max_share 0.25
+# Units whose blocks keep their names too, for the reduction unit's placement region
+set keep_units {u_red}
+
+# Scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Floorplan
+set core_utilization 0.46
+set core_aspect 1.5
+# Empty until RTL freeze: the core is then sized from the synthesized netlist.
+set core_size {}
+set core_margin 1.08
+set macro_halo 2.0
+set macro_channel_min 10.0
+set south_band 35.0
+set north_inset 7.0
+set queue_channel 25.0
+set cell_gap 20.0
+set reduction_region_area 3900.0
+set reduction_region_density 0.5
+set reduction_cells {u_red._* u_red.u_table.*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pin_order_file flow/pin_order.tcl
+set pin_layers(south) {M3 M5}
+set pin_layers(north) {M3 M5}
+set pin_layers(east) {M4 M6}
+set pin_layers(west) {M4 M6}
+set pin_min_tracks 2
+set pin_corner_keepout 3.0
+set pin_depth 0.3
+
+# Routing layers
+set signal_layers {M2 M7}
+set clock_layers {M5 M7}
+set supply_layers {M8 M9}
+set supply_pin_layer M9
+
+# M7 tile buses
+set m7_reserve_fraction [expr {1.0 / 3.0}]
+set m7_reserve_period_tracks 375
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.8
+set strap_spacing_m9 2.0
+set m8_strap_width 1.0
+set m8_strap_pitch 6.0
+set via_stack_columns 4
+
+# Placement
+set place_density 0.62
+set place_timing_driven 0
+set place_max_displacement {60 60}
+set congestion_estimate 1
+set congestion_iterations 5

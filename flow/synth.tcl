@@ -1,0 +1,105 @@
+# Arles-RTR synthesis
+yosys -import
+source flow/settings.tcl
+
+set liberty_dir $build_dir/lib
+set netlist $build_dir/1_synth.v
+file mkdir $report_dir
+
+# Collect the slow-corner libraries
+set std_libs {}
+foreach vt $vt_flavors {
+  set tag [dict get {L LVT R RVT SL SLVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend std_libs {*}[glob $liberty_dir/asap7sc7p5t_${group}_${tag}_SS_*.lib]
+  }
+}
+set flop_lib [glob $liberty_dir/asap7sc7p5t_SEQ_LVT_SS_*.lib]
+set macro_libs {}
+foreach macro $macro_cells {
+  lappend macro_libs $platform_dir/lib/NLDM/$macro.lib
+}
+
+set lib_args {}
+foreach lib $std_libs {
+  lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+
+# Read cells and RTL
+foreach lib [concat $std_libs $macro_libs] {
+  read_liberty -lib $lib
+}
+set rtl_files [lsort [glob $rtl_dir/*.sv]]
+read_slang --threads $threads --keep-hierarchy --top $design_top --ignore-assertions -D SYNTHESIS {*}$rtl_files
+hierarchy -check -top $design_top
+
+# Keep the units apart for per-unit counts
+synth -top $design_top -run :fine
+setattr -mod -set keep_hierarchy 1 $design_top/c:* %M
+foreach unit $keep_units {
+  setattr -mod -set keep_hierarchy 1 *.$unit.u_*
+}
+synth -top $design_top -flatten -noabc -run coarse:fine
+synth -top $design_top -run fine: -noabc
+opt_clean -purge
+
+# Map flops to DFFHQN for the later scan swap
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# Map logic for the clock period at SS
+setundef -zero
+set constraints $build_dir/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell $abc_driver_cell"
+puts $channel "set_load $abc_load_ff"
+close $channel
+set abc_script "+&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
+abc -D $clock_period_ps -constr $constraints -script $abc_script {*}$lib_args {*}$dont_use_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
+
+# Report cells per unit, then flatten with the unit's name in each cell's name
+tee -o $report_dir/synth_units.txt stat {*}$lib_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
+yosys rename -enumerate
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+tee -o $report_dir/synth_check.txt check -assert -mapped
+tee -o $report_dir/synth_stat.txt stat {*}$lib_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
+
+write_verilog -noattr -noexpr -nohex -nodec $netlist
+
+# Count cells per unit and per threshold voltage
+set units [dict create]
+set flavors [dict create L 0 R 0 SL 0]
+set channel [open $netlist]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^\s+(\S+)_ASAP7_75t_(L|R|SL)\s+(\S+)} $line -> cell vt name]} {
+    continue
+  }
+  dict incr flavors $vt
+  set unit top
+  regexp {^\\?([^.]+)\.} $name -> unit
+  dict incr units $unit
+}
+close $channel
+set total [tcl::mathop::+ {*}[dict values $flavors]]
+set channel [open $report_dir/synth_cells.txt w]
+foreach unit [lsort [dict keys $units]] {
+  puts $channel [format "%-20s %8d" $unit [dict get $units $unit]]
+}
+puts $channel [format "%-20s %8d" total $total]
+dict for {vt count} $flavors {
+  puts $channel [format "%-20s %8d %5.1f%%" "vt $vt" $count [expr {100.0 * $count / $total}]]
+}
+close $channel
+puts [exec cat $report_dir/synth_cells.txt]
+if {[dict get $flavors SL] > $slvt_max_share * $total} {
+  puts "WARNING: SLVT cells exceed [expr {100 * $slvt_max_share}]% of all cells"
+}
