@@ -127,6 +127,182 @@
       if (txn.finished && pool[PORT_E][0].size() == 0) progress("local injection: write delivered on E");
       packet = link_write_to_local(PORT_W, tx - 2, ty, 0, 4'd2, 1);
       wait_quiet(300, "local ejection latency");
+      test_arbitration();
+    endtask
+
+    // ------------------------------------------------------------------
+    // arbitration: round robin per output and output-VC locks
+    // ------------------------------------------------------------------
+
+    // Link inputs from which X-first routing reaches an output. The unicast rule is stated
+    // for every input, so with turns every link may send to every link output, including
+    // the turns from Y to X and back out of the input's own link that a mesh never makes.
+    static function logic [4:0] route_sources(input int out_port, input bit turns);
+      if (turns) return 5'b01111;
+      case (out_port)
+        PORT_N: return 5'b01110;
+        PORT_S: return 5'b01011;
+        PORT_E: return 5'b01000;
+        PORT_W: return 5'b00010;
+        default: return 5'b01111;
+      endcase
+    endfunction
+
+    // a tile two steps away through an output, or this tile for the local output
+    static function void tile_beyond(input int out_port, input int steps, output int dx, output int dy);
+      dx = tx;
+      dy = ty;
+      case (out_port)
+        PORT_N: dy = ty + steps;
+        PORT_S: dy = ty - steps;
+        PORT_E: dx = tx + steps;
+        PORT_W: dx = tx - steps;
+        default: ;
+      endcase
+    endfunction
+
+    // Every source of one output starts its packets in the same cycle. Round robin among the
+    // heads means that no source gets its last packet through while another backlogged source
+    // is more than one packet behind. The NI may leave a bubble between its packets, so the
+    // local input gets one packet more of slack.
+    static function void check_round_robin(input string label, input int out_port, input int packets,
+                                            input link_packet contenders[$], input int sources[$]);
+      int finish;
+      int finisher;
+      int total[5];
+      int started[5];
+      string summary;
+      finish = -1;
+      finisher = -1;
+      for (int s = 0; s < 5; s++) begin
+        total[s] = 0;
+        started[s] = 0;
+      end
+      for (int k = 0; k < contenders.size(); k++) begin
+        total[sources[k]]++;
+        if (total[sources[k]] == packets && contenders[k].done && (finish < 0 || contenders[k].first_cycle < finish)) begin
+          finish = contenders[k].first_cycle;
+          finisher = sources[k];
+        end
+      end
+      if (finish < 0) return;
+      for (int k = 0; k < contenders.size(); k++) begin
+        if (contenders[k].done && contenders[k].first_cycle <= finish) started[sources[k]]++;
+      end
+      summary = "";
+      for (int s = 0; s < 5; s++) begin
+        if (total[s] > 0) begin
+          summary = {summary, $sformatf(" %s:%0d", port_name(s), started[s])};
+          if (started[s] < packets - (s == PORT_L ? 2 : 1)) begin
+            fail($sformatf("%s: %s sent all %0d packets to %s while %s had sent %0d (round robin per output among the heads)",
+                 label, port_name(finisher), packets, port_name(out_port), port_name(s), started[s]));
+          end
+        end
+      end
+      progress($sformatf("%s: packets through when the first source finished:%s", label, summary));
+    endfunction
+
+    // all sources of one output and VC backlogged at once, multi-flit packets
+    static task contention(input int out_port, input int vc, input int packets, input int flits, input bit turns);
+      logic [4:0] sources;
+      link_packet contenders[$];
+      int contender_source[$];
+      string label;
+      int dx;
+      int dy;
+      contenders.delete();
+      contender_source.delete();
+      sources = route_sources(out_port, turns);
+      label = $sformatf("contention for %s VC%0d", port_name(out_port), vc);
+      if (turns) label = {label, " with turns"};
+
+      // read responses from this cluster join the contention on VC1
+      if (vc == 1 && out_port != PORT_L) begin
+        slave_r_delay = 30;
+        for (int k = 0; k < 2; k++) begin
+          tile_beyond(out_port, k + 1, dx, dy);
+          void'(link_read_to_local(out_port, dx, dy, flits - 2, 4'(k)));
+        end
+        wait_cycles(12);
+      end
+
+      for (int d = 0; d < 4; d++) link_hold[d] = 1;
+      for (int k = 0; k < packets; k++) begin
+        for (int d = 0; d < 4; d++) begin
+          if (sources[d]) begin
+            if (out_port == PORT_L) begin
+              int sx;
+              int sy;
+              pick_route(d, PORT_L, sx, sy, dx, dy);
+              void'(link_write_to_local(d, sx, sy, flits - 2, 4'(k), 1));
+            end else begin
+              link_packet packet;
+              void'(transit(d, out_port, vc, flits, 0));
+              packet = pool[out_port][vc][pool[out_port][vc].size() - 1];
+              send_packet(d, packet);
+              contenders.push_back(packet);
+              contender_source.push_back(d);
+            end
+          end
+        end
+      end
+      @(negedge clk_core);
+      for (int d = 0; d < 4; d++) link_hold[d] = 0;
+      if (vc == 0) begin
+        tile_beyond(out_port, 2, dx, dy);
+        for (int k = 0; k < packets; k++) begin
+          void'(master_write(dx, dy, flits - 2, 4'd9, OP_UNICAST, 0, 0));
+          if (out_port != PORT_L) begin
+            contenders.push_back(pool[out_port][0][pool[out_port][0].size() - 1]);
+            contender_source.push_back(PORT_L);
+          end
+        end
+      end
+      wait_quiet(3000, label);
+      slave_r_delay = 2;
+      if (out_port != PORT_L && vc == 0) check_round_robin(label, out_port, packets, contenders, contender_source);
+    endtask
+
+    // read responses from four links and from this tile itself into the local output
+    static task responses_into_tile(input int flits);
+      int dx;
+      int dy;
+      int waited;
+      for (int d = 0; d < 4; d++) link_hold[d] = 1;
+      for (int k = 0; k < 2; k++) begin
+        for (int o = 0; o < 5; o++) begin
+          tile_beyond(o, 2, dx, dy);
+          void'(master_read(dx, dy, flits - 2, 4'(o * 2 + k)));
+        end
+      end
+      waited = 0;
+      while ((ar_queue.size() > 0 || ar_current != null || scheduled_due.size() > 0 || waited < 40) && waited < 600) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      for (int d = 0; d < 4; d++) link_hold[d] = 0;
+      wait_quiet(3000, "read responses into this tile");
+    endtask
+
+    static task test_arbitration();
+      int outputs[5];
+      outputs = '{PORT_N, PORT_S, PORT_E, PORT_W, PORT_L};
+      foreach (outputs[i]) begin
+        for (int vc = 0; vc < 2; vc++) begin
+          if (!(outputs[i] == PORT_L && vc == 1)) begin
+            progress($sformatf("arbitration: every source of %s backlogged on VC%0d, 6-flit packets", port_name(outputs[i]), vc));
+            contention(outputs[i], vc, 4, 6, 0);
+          end
+        end
+      end
+      for (int o = 0; o < 4; o++) begin
+        for (int vc = 0; vc < 2; vc++) begin
+          progress($sformatf("arbitration: all four links to %s on VC%0d, turns included", port_name(o), vc));
+          contention(o, vc, 3, 5, 1);
+        end
+      end
+      progress("arbitration: read responses from every link and from this tile into the local output");
+      responses_into_tile(6);
     endtask
 
     // ------------------------------------------------------------------
@@ -195,12 +371,50 @@
       end
     endtask
 
+    // Every pair of inputs as the only two flows, so that each pair must be taken as the
+    // first two contributions of an entry in one operation (n flows cost n-1 operations).
+    static task reduce_pairs(output real worst);
+      int root_x[10];
+      int root_y[10];
+      int mask_x[10];
+      int base_x[10];
+      int mask_y[10];
+      int base_y[10];
+      logic [4:0] inputs[10];
+      real percent;
+      worst = 1000.0;
+      inputs = '{5'b01010, 5'b11000, 5'b10010, 5'b00101, 5'b10001, 5'b10100, 5'b00011, 5'b01001, 5'b00110, 5'b01100};
+      root_x = '{tx, tx + 4, tx - 4, tx, tx, tx, tx, tx, tx, tx};
+      root_y = '{ty, ty, ty, ty, ty - 4, ty + 4, ty - 2, ty - 2, ty + 2, ty + 2};
+      mask_x = '{2, 1, 3, 0, 0, 0, 0, 0, 0, 0};
+      base_x = '{4, 4, 4, tx, tx, tx, tx + 1, tx - 1, tx + 1, tx - 1};
+      mask_y = '{0, 0, 0, 2, 3, 3, 15, 15, 15, 15};
+      base_y = '{ty, ty, ty, 4, 4, 4, 0, 0, 0, 0};
+      for (int k = 0; k < 10; k++) begin
+        logic [31:0] side;
+        logic [3:0] op;
+        string label;
+        side = head_side(KIND_WRITE, OP_INT_ADD, 4'(mask_y[k]), 4'(mask_x[k]), 4'(base_y[k] & ~mask_y[k]), 4'(base_x[k] & ~mask_x[k]), 4'(root_y[k]), 4'(root_x[k]));
+        if (reduce_expect(tx, ty, side, bound_x, bound_y) != inputs[k]) begin
+          fail($sformatf("bench: pair case %0d expects inputs %05b, not %05b", k, reduce_expect(tx, ty, side, bound_x, bound_y), inputs[k]));
+          continue;
+        end
+        op = k % 2 == 0 ? OP_FP32_ADD : OP_INT_ADD;
+        label = $sformatf("two flows on inputs %05b op %0d", inputs[k], op);
+        progress($sformatf("reduce: %s, root (%0d,%0d)", label, root_x[k], root_y[k]));
+        reduction_stream(label, op, op == OP_FP32_ADD ? OP_FP32_MAX : OP_INT_MAX, root_x[k], root_y[k], mask_x[k], mask_y[k], mask_x[k], mask_y[k], base_x[k], base_y[k], 5, 15, percent);
+        reduce_goal(label, op, 2, percent);
+        if (percent < worst) worst = percent;
+      end
+    endtask
+
     static task test_reduce();
       real five_fp32;
       real five_int32;
       real two_fp32;
       real two_int32;
       real four_bf16;
+      real pairs;
       progress("reduce: five FP32 flows, this tile as root");
       fpu_allowed_ops = 4'b0001;
       reduction_stream("five-flow FP32 add", OP_FP32_ADD, OP_FP32_ADD, tx, ty, 15, 15, 7, 7, 0, 0, 8, COLLECTIVE_BEATS, five_fp32);
@@ -216,16 +430,141 @@
       progress("reduce: four BF16 flows (L W E S), this tile as a middle router");
       fpu_allowed_ops = 4'b0100;
       reduction_stream("four-flow BF16 add", OP_BF16_ADD, OP_BF16_ADD, tx, ty + 3, 15, 7, 7, 7, 0, 0, 4, COLLECTIVE_BEATS, four_bf16);
+      progress("reduce: every pair of inputs as the only two flows");
+      fpu_allowed_ops = 4'b0011;
+      reduce_pairs(pairs);
       $display("FIGURE reduce_throughput_pct %0.1f", five_fp32);
       $display("FIGURE reduce_five_int32_pct %0.1f", five_int32);
       $display("FIGURE reduce_two_fp32_pct %0.1f", two_fp32);
       $display("FIGURE reduce_two_int32_pct %0.1f", two_int32);
       $display("FIGURE reduce_four_bf16_pct %0.1f", four_bf16);
+      $display("FIGURE reduce_pairs_worst_pct %0.1f", pairs);
       reduce_goal("five-flow FP32", OP_FP32_ADD, 5, five_fp32);
       reduce_goal("five-flow INT32", OP_INT_ADD, 5, five_int32);
       reduce_goal("two-flow FP32", OP_FP32_ADD, 2, two_fp32);
       reduce_goal("two-flow INT32", OP_INT_ADD, 2, two_int32);
       reduce_goal("four-flow BF16", OP_BF16_ADD, 4, four_bf16);
+    endtask
+
+    // Hold the contributing links, inject the contributions, then release each link at its
+    // offset. The local contribution enters the NI at its own offset. Other traffic may stay
+    // open when quiet is 0, so only this reduction's result is awaited.
+    static task staggered_reduction(input reduction_job job, input int offsets[5], input string label, input bit quiet);
+      int last;
+      int waited;
+      for (int d = 0; d < 4; d++) begin
+        if (job.expect_set[d]) link_hold[d] = 1;
+      end
+      inject_reduction(job, 5'b01111);
+      last = 0;
+      for (int p = 0; p < 5; p++) begin
+        if (offsets[p] > last) last = offsets[p];
+      end
+      for (int c = 0; c <= last; c++) begin
+        @(negedge clk_core);
+        for (int d = 0; d < 4; d++) begin
+          if (offsets[d] == c && job.expect_set[d]) link_hold[d] = 0;
+        end
+        if (offsets[PORT_L] == c) inject_reduction(job, 5'b10000);
+      end
+      for (int d = 0; d < 4; d++) begin
+        if (job.expect_set[d]) link_hold[d] = 0;
+      end
+      if (quiet) begin
+        wait_quiet(3000, label);
+      end else begin
+        waited = 0;
+        while (!reduction_done(job) && waited < 3000) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        if (!reduction_done(job)) fail($sformatf("%s: no result in 3000 cycles", label));
+        else progress($sformatf("%s: result delivered and checked", label));
+      end
+    endtask
+
+    // The expected-input set of each input follows from the header alone, so the first
+    // contribution to open an entry must not decide what the entry still waits for.
+    static task test_reduction_arrival();
+      int offsets[5];
+      int masks_x[5];
+      int bases_x[5];
+      logic [3:0] ops[5];
+      reduction_job job;
+      string order;
+      masks_x = '{3, 3, 7, 4, 0};
+      bases_x = '{4, 8, 0, 1, 13};
+      ops = '{OP_INT_ADD, OP_INT_MAX, OP_INT_OR, OP_INT_MIN, OP_INT_AND};
+      foreach (masks_x[k]) begin
+        for (int first = 0; first < 2; first++) begin
+          job = make_reduction(ops[k], tx, ty - 2, bases_x[k], 0, masks_x[k], 15, 3, 4'(k));
+          order = first == 0 ? "N" : "every other input";
+          progress($sformatf("mixed: root (%0d,%0d), columns %0d under mask %0d, inputs %05b, %s first", tx, ty - 2, bases_x[k] & ~masks_x[k],
+                   masks_x[k], job.expect_set, order));
+          offsets = first == 0 ? '{0, 40, 40, 40, 40} : '{40, 0, 0, 0, 0};
+          staggered_reduction(job, offsets, $sformatf("column set %0d reduction", k), 1);
+        end
+      end
+
+      progress("mixed: five flows as root, each input in turn first by 40 cycles");
+      for (int p = 0; p < 5; p++) begin
+        for (int q = 0; q < 5; q++) offsets[q] = q == p ? 0 : 40;
+        job = make_reduction(ops[p], tx, ty, 0, 0, 15, 15, 4, 4'(p));
+        staggered_reduction(job, offsets, $sformatf("reduction with %s first", port_name(p)), 1);
+      end
+
+      // Skewed streams put different flit indices of one reduction on different inputs in
+      // the same cycle, and each pair of inputs sees several skews.
+      progress("mixed: five skewed 32-flit streams, flits of one reduction at different indices on each input");
+      for (int k = 0; k < 4; k++) begin
+        case (k)
+          0: offsets = '{5, 2, 9, 0, 14};
+          1: offsets = '{9, 14, 2, 5, 0};
+          2: offsets = '{0, 9, 14, 2, 5};
+          default: offsets = '{14, 5, 0, 9, 2};
+        endcase
+        job = make_reduction(k == 3 ? OP_FP32_ADD : ops[k], tx, ty, 0, 0, 15, 15, COLLECTIVE_BEATS, 4'(k));
+        staggered_reduction(job, offsets, $sformatf("skewed streams %0d", k), 1);
+      end
+
+      // One input runs 8 to 16 flits ahead, so it opens new entries while the offload
+      // operations of older entries are still in flight and more contributions follow.
+      progress("mixed: FP32 streams with one input 8 to 16 flits ahead of the other four");
+      for (int k = 0; k < 5; k++) begin
+        int lead;
+        lead = 8 + 2 * k;
+        for (int q = 0; q < 5; q++) offsets[q] = q == k ? 0 : lead + q;
+        job = make_reduction(k % 2 == 0 ? OP_FP32_ADD : OP_FP32_MAX, tx, ty, 0, 0, 15, 15, COLLECTIVE_BEATS, 4'(k));
+        staggered_reduction(job, offsets, $sformatf("%s ahead by %0d", port_name(k), lead), 1);
+      end
+
+      // With W 17 to 20 flits ahead, W stores a new entry while the offload operation of
+      // the entry 16 positions back is in flight. The second round keeps 32 other entries
+      // open on N meanwhile, so the same happens in the upper half of the table.
+      progress("mixed: two FP32 flows (W and E) with W 17 to 20 flits ahead, then three (L W E) with W 2 to 14 ahead");
+      for (int round = 0; round < 2; round++) begin
+        reduction_job held;
+        if (round == 1) begin
+          link_hold[PORT_S] = 1;
+          held = make_reduction(OP_INT_ADD, tx, ty, tx, 4, 0, 2, COLLECTIVE_BEATS, 4'd15);
+          inject_reduction(held, 5'b00101);
+          wait_cycles(60);
+        end
+        for (int lead = 17; lead <= 20; lead++) begin
+          offsets = '{0, lead, 0, 0, 0};
+          job = make_reduction(lead % 2 == 0 ? OP_FP32_ADD : OP_FP32_MAX, tx, ty, 4, ty, 2, 0, COLLECTIVE_BEATS, 4'(lead - 16));
+          staggered_reduction(job, offsets, $sformatf("W ahead of E by %0d", lead), round == 0);
+        end
+        for (int lead = 2; lead <= 16; lead += 3) begin
+          offsets = '{0, lead, 0, 0, lead};
+          job = make_reduction(lead % 2 == 0 ? OP_FP32_ADD : OP_FP32_MAX, tx, ty, 4, ty, 3, 0, COLLECTIVE_BEATS, 4'(lead - 1));
+          staggered_reduction(job, offsets, $sformatf("W ahead of L and E by %0d", lead), round == 0);
+        end
+        if (round == 1) begin
+          link_hold[PORT_S] = 0;
+          wait_quiet(1000, "reduction held open on N and S");
+        end
+      end
     endtask
 
     // every operation, and INT32 mixed with FP32 in flight together
@@ -250,6 +589,9 @@
         inject_reduction(job, 5'b11111);
         wait_quiet(1500, $sformatf("op %0d reduction", ops[i]));
       end
+      fpu_allowed_ops = 4'b0011;
+      test_reduction_arrival();
+      fpu_allowed_ops = 4'b1111;
       progress("mixed: single contribution forwarded unmerged");
       begin
         reduction_job job;
@@ -812,6 +1154,45 @@
     // reductions in opposite orders (design review finding 2)
     // ------------------------------------------------------------------
 
+    // Reductions in opposite orders on two inputs, count times length flit positions open.
+    // The table keys an entry by header and index, so every reduction open at once gets its
+    // own header: the op and the column set change from one to the next.
+    static task opposite_orders(input int root_x, input int root_y, input int port_a, input int port_b, input int count,
+                                   input int beats, input string label);
+      reduction_job jobs[$];
+      logic [31:0] strb[$];
+      logic [3:0] ops[5];
+      int masks_x[4];
+      int bases_x[4];
+      ops = '{OP_INT_ADD, OP_INT_MAX, OP_INT_MIN, OP_INT_OR, OP_INT_AND};
+      if (root_x == tx) begin
+        masks_x = '{2, 4, 8, 12};
+        bases_x = '{4, 3, 1, 2};
+      end else begin
+        masks_x = '{3, 1, 4, 5};
+        bases_x = '{4, 4, 1, 0};
+      end
+      jobs.delete();
+      for (int k = 0; k < count; k++) begin
+        reduction_job job;
+        job = make_reduction(ops[k % 5], root_x, root_y, bases_x[(k / 5) % 4], ty, masks_x[(k / 5) % 4], 0, beats, 4'(k));
+        if (job.expect_set != ((5'b1 << port_a) | (5'b1 << port_b))) fail($sformatf("bench: %s expects inputs %05b", label, job.expect_set));
+        jobs.push_back(job);
+      end
+      for (int k = 0; k < count; k++) begin
+        link_packet packet;
+        packet = ni_packet(jobs[k].side, jobs[k].addr, beats - 1, jobs[k].id, jobs[k].contribution[port_a], strb, 0, 1);
+        send_packet(port_a, packet);
+        if (port_b == PORT_L) begin
+          inject_reduction(jobs[count-1-k], 5'b10000);
+        end else begin
+          packet = ni_packet(jobs[count-1-k].side, jobs[count-1-k].addr, beats - 1, jobs[count-1-k].id, jobs[count-1-k].contribution[port_b], strb, 0, 1);
+          send_packet(port_b, packet);
+        end
+      end
+      wait_quiet(3000, label);
+    endtask
+
     static task test_table();
       reduction_job jobs[$];
       logic [31:0] value;
@@ -834,6 +1215,24 @@
       wait_quiet(3000, "opposite orders within the bound");
       reg_read(REG_STATUS, value);
       if (value[0] != 0) fail($sformatf("STATUS %08h: TABLE_FULL set with 64 flit positions open (within the bound)", value));
+
+      // Every entry held a flit position above, so each one is opened a second time here.
+      progress("table: the same again without a reset, every entry reused");
+      opposite_orders(tx, ty, PORT_W, PORT_E, 2, COLLECTIVE_BEATS, "opposite orders, entries reused");
+
+      // Short packets put a head and a last flit among every few picks, and the opposite
+      // orders keep 64 flit positions of 16 reductions open at once.
+      progress("table: sixteen 4-flit reductions in opposite orders on W and E, at the bound");
+      opposite_orders(tx, ty, PORT_W, PORT_E, 16, 3, "short reductions in opposite orders");
+
+      // The results leave on E with their headers, which differ in op, so each entry must
+      // keep its own header while other heads open entries.
+      progress("table: reductions with different headers in opposite orders on W and L, this tile a middle router");
+      opposite_orders(tx + 4, ty, PORT_W, PORT_L, 2, COLLECTIVE_BEATS, "opposite orders through a middle router");
+      opposite_orders(tx + 4, ty, PORT_W, PORT_L, 8, 7, "8-flit reductions in opposite orders through a middle router");
+      opposite_orders(tx + 4, ty, PORT_W, PORT_L, 16, 3, "4-flit reductions in opposite orders through a middle router");
+      reg_read(REG_STATUS, value);
+      if (value[0] != 0) fail($sformatf("STATUS %08h: TABLE_FULL set with at most 64 flit positions open (within the bound)", value));
 
       progress("table: three 32-flit reductions in opposite orders, past the bound");
       jobs.delete();
