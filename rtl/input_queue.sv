@@ -49,8 +49,7 @@ module input_queue #(
 
   localparam int DESCRIPTOR_W = $bits(descriptor_t);
 
-  // offered flit and its grant
-  logic grant;
+  // offered flit
   logic offer_bank;
 
   // link input register
@@ -338,24 +337,50 @@ module input_queue #(
     .rdata(bank_rdata[1])
   );
 
-  // grant of the offered flit
-  assign grant = gnt && off_valid;
+  // Grant arrives late in the cycle, so every register that depends on it
+  // takes one of two values prepared from registered state and gnt picks
+  // between them just before the flop. A copy of the offered VC splits the
+  // fanout of gnt by VC.
+  logic offered [2];
+  logic pop     [2];
 
-  // advance ring pointers
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      pop[v] = gnt && offered[v];
+    end
+  end
+
+  // Hold each read pointer plus one in a register, so that a grant only
+  // selects between registers and never enters an incrementer.
+  logic [5:0] read_pointer_ahead [2][2];
+  logic       read_advance       [2][2];
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      for (int b = 0; b < 2; b++) begin
+        read_advance[v][b] = pop[v] && offer_bank == 1'(b);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int v = 0; v < 2; v++) begin
         for (int b = 0; b < 2; b++) begin
           write_pointer[v][b] <= '0;
           read_pointer[v][b] <= '0;
+          read_pointer_ahead[v][b] <= 6'd1;
         end
       end
     end else begin
       if (link_valid) begin
         write_pointer[link_vc][link_bank] <= write_pointer[link_vc][link_bank] + 6'd1;
       end
-      if (grant) begin
-        read_pointer[off_vc][offer_bank] <= read_pointer[off_vc][offer_bank] + 6'd1;
+      for (int v = 0; v < 2; v++) begin
+        for (int b = 0; b < 2; b++) begin
+          read_pointer[v][b] <= read_advance[v][b] ? read_pointer_ahead[v][b] : read_pointer[v][b];
+          read_pointer_ahead[v][b] <= read_advance[v][b] ? read_pointer[v][b] + 6'd2 : read_pointer_ahead[v][b];
+        end
       end
     end
   end
@@ -391,12 +416,7 @@ module input_queue #(
   // header registers per VC
   descriptor_t entry       [2][2];
   logic        entry_valid [2][2];
-  descriptor_t next_entry  [2][2];
-  logic        next_valid  [2][2];
-  logic        pop         [2];
   logic        fetch_match [2];
-  logic        capture     [2];
-  logic        bypass      [2];
   logic        fetch_need  [2];
   logic [1:0]  fetch_level [2];
 
@@ -425,31 +445,103 @@ module input_queue #(
 
   assign fetch_read = fetch_need[0] || fetch_need[1];
 
-  // pop, capture and bypass
+  // Header register contents per VC, indexed by whether the VC pops. A
+  // valid second register always has a valid first one, so the incoming
+  // descriptor can be chosen without the pop.
+  descriptor_t incoming         [2];
+  descriptor_t after_entry   [2][2][2];
+  logic        after_valid   [2][2][2];
+  logic        after_advance    [2][2];
+  logic        fetch_advance    [2];
+  logic [6:0]  header_fetch_ahead [2];
+  logic [27:0] after_header  [2][2];
+  logic [27:0] packet_header    [2];
+
   always_comb begin
     for (int v = 0; v < 2; v++) begin
-      descriptor_t kept0;
-      descriptor_t incoming;
-      logic        kept0_valid;
-      logic        kept1_valid;
-      logic        room_after;
-      logic        incoming_valid;
+      incoming[v] = fetch_match[v] ? fetched_entry : link_entry;
+      for (int p = 0; p < 2; p++) begin
+        descriptor_t kept0;
+        logic        kept0_valid;
+        logic        kept1_valid;
+        logic        room_after;
+        logic        capture;
+        logic        bypass;
+        logic        incoming_valid;
 
-      pop[v] = grant && off_vc == 1'(v);
-      room_after = pop[v] || !entry_valid[v][1];
-      capture[v] = fetch_match[v] && room_after;
-      bypass[v] = link_valid && link_vc == 1'(v) && header_fetch_pointer[v] == header_write_pointer[v] && room_after;
-      incoming_valid = capture[v] || bypass[v];
-      incoming = capture[v] ? fetched_entry : link_entry;
+        room_after = p == 1 || !entry_valid[v][1];
+        capture = fetch_match[v] && room_after;
+        bypass = link_valid && link_vc == 1'(v) && header_fetch_pointer[v] == header_write_pointer[v] && room_after;
+        incoming_valid = capture || bypass;
+        after_advance[p][v] = incoming_valid;
 
-      kept0 = pop[v] ? entry[v][1] : entry[v][0];
-      kept0_valid = pop[v] ? entry_valid[v][1] : entry_valid[v][0];
-      kept1_valid = pop[v] ? 1'b0 : entry_valid[v][1];
+        kept0 = p == 1 ? entry[v][1] : entry[v][0];
+        kept0_valid = p == 1 ? entry_valid[v][1] : entry_valid[v][0];
+        kept1_valid = p == 1 ? 1'b0 : entry_valid[v][1];
 
-      next_entry[v][0] = kept0_valid ? kept0 : incoming;
-      next_valid[v][0] = kept0_valid || incoming_valid;
-      next_entry[v][1] = kept1_valid ? entry[v][1] : incoming;
-      next_valid[v][1] = kept1_valid || (kept0_valid && incoming_valid);
+        after_entry[p][v][0] = kept0_valid ? kept0 : incoming[v];
+        after_valid[p][v][0] = kept0_valid || incoming_valid;
+        after_entry[p][v][1] = kept1_valid ? entry[v][1] : incoming[v];
+        after_valid[p][v][1] = kept1_valid || (kept0_valid && incoming_valid);
+
+        if (after_valid[p][v][0] && after_entry[p][v][0].head) begin
+          after_header[p][v] = after_entry[p][v][0].side[27:0];
+        end else begin
+          after_header[p][v] = packet_header[v];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      fetch_advance[v] = pop[v] ? after_advance[1][v] : after_advance[0][v];
+    end
+  end
+
+  // offer choice for either grant
+  descriptor_t view_entry    [2][2];
+  logic        view_valid    [2][2];
+  logic        forbid        [2][2];
+  logic        eligible      [2][2];
+  logic        choice_select  [2];
+  logic        choice_any     [2];
+  logic        choice_offered [2][2];
+  descriptor_t choice_entry   [2];
+  logic [27:0] choice_header  [2];
+  logic        choice_fetch   [2];
+  logic [31:0] offer_side;
+
+  // Keep a bank unread while a staged flit waits for it, and avoid a second
+  // read in a row of a bank when two arrivals could both need it.
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      for (int v = 0; v < 2; v++) begin
+        view_entry[g][v] = (g == 1 && offered[v]) ? after_entry[1][v][0] : after_entry[0][v][0];
+        view_valid[g][v] = (g == 1 && offered[v]) ? after_valid[1][v][0] : after_valid[0][v][0];
+      end
+      for (int b = 0; b < 2; b++) begin
+        forbid[g][b] = (stage_next_valid && stage_next_bank == 1'(b))
+                       || (g == 1 && off_valid && offer_bank == 1'(b) && danger[b]);
+      end
+      for (int v = 0; v < 2; v++) begin
+        eligible[g][v] = view_valid[g][v] && !forbid[g][view_entry[g][v].bank];
+      end
+
+      // alternate VCs when both can be offered
+      choice_select[g] = (eligible[g][0] && eligible[g][1]) ? !off_vc : eligible[g][1];
+      choice_any[g] = eligible[g][0] || eligible[g][1];
+      choice_entry[g] = view_entry[g][choice_select[g]];
+      for (int v = 0; v < 2; v++) begin
+        choice_offered[g][v] = choice_any[g] && choice_select[g] == 1'(v);
+      end
+      choice_header[g] = choice_entry[g].head ? choice_entry[g].side[27:0] : packet_header[choice_select[g]];
+
+      if (g == 1 && offered[fetch_vc]) begin
+        choice_fetch[g] = fetch_read || (fetch_valid && !after_advance[1][fetch_vc]);
+      end else begin
+        choice_fetch[g] = fetch_read || (fetch_valid && !after_advance[0][fetch_vc]);
+      end
     end
   end
 
@@ -460,26 +552,32 @@ module input_queue #(
         entry_valid[v][1] <= 1'b0;
         header_write_pointer[v] <= '0;
         header_fetch_pointer[v] <= '0;
+        header_fetch_ahead[v] <= 7'd1;
+        offered[v] <= 1'b0;
       end
       fetch_valid <= 1'b0;
       fetch_turn <= 1'b0;
+      off_valid <= 1'b0;
+      off_vc <= 1'b0;
     end else begin
       for (int v = 0; v < 2; v++) begin
-        entry_valid[v][0] <= next_valid[v][0];
-        entry_valid[v][1] <= next_valid[v][1];
+        entry_valid[v][0] <= pop[v] ? after_valid[1][v][0] : after_valid[0][v][0];
+        entry_valid[v][1] <= pop[v] ? after_valid[1][v][1] : after_valid[0][v][1];
         if (link_valid && link_vc == 1'(v)) begin
           header_write_pointer[v] <= header_write_pointer[v] + 7'd1;
         end
-        if (capture[v] || bypass[v]) begin
-          header_fetch_pointer[v] <= header_fetch_pointer[v] + 7'd1;
+        if (fetch_advance[v]) begin
+          header_fetch_pointer[v] <= header_fetch_ahead[v];
+          header_fetch_ahead[v] <= header_fetch_pointer[v] + 7'd2;
         end
+        offered[v] <= gnt ? choice_offered[1][v] : choice_offered[0][v];
       end
+      fetch_valid <= gnt ? choice_fetch[1] : choice_fetch[0];
       if (fetch_read) begin
-        fetch_valid <= 1'b1;
         fetch_turn <= !fetch_select;
-      end else if (capture[fetch_vc] || bypass[fetch_vc]) begin
-        fetch_valid <= 1'b0;
       end
+      off_valid <= gnt ? choice_any[1] : choice_any[0];
+      off_vc <= gnt ? choice_select[1] : choice_select[0];
     end
   end
 
@@ -489,67 +587,24 @@ module input_queue #(
       fetch_index <= fetch_next[fetch_select];
     end
     for (int v = 0; v < 2; v++) begin
-      entry[v][0] <= next_entry[v][0];
-      entry[v][1] <= next_entry[v][1];
+      entry[v][0] <= pop[v] ? after_entry[1][v][0] : after_entry[0][v][0];
+      entry[v][1] <= pop[v] ? after_entry[1][v][1] : after_entry[0][v][1];
+      packet_header[v] <= pop[v] ? after_header[1][v] : after_header[0][v];
     end
   end
 
-  // offer choice
-  logic        forbid [2];
-  logic        eligible [2];
-  logic        offer_select;
-  logic        offer_any;
-  descriptor_t offer_entry;
-  logic [27:0] packet_header [2];
-  logic [31:0] offer_side;
-
-  // Keep a bank unread while a staged flit waits for it, and avoid a second
-  // read in a row of a bank when two arrivals could both need it.
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      forbid[b] = (stage_next_valid && stage_next_bank == 1'(b))
-                  || (grant && offer_bank == 1'(b) && danger[b]);
-    end
-    for (int v = 0; v < 2; v++) begin
-      eligible[v] = next_valid[v][0] && !forbid[next_entry[v][0].bank];
-    end
-  end
-
-  // alternate VCs when both can be offered
-  assign offer_select = (eligible[0] && eligible[1]) ? !off_vc : eligible[1];
-  assign offer_any = eligible[0] || eligible[1];
-  assign offer_entry = next_entry[offer_select][0];
-
+  // offered flit fields
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      off_valid <= 1'b0;
-      off_vc <= 1'b0;
-    end else begin
-      off_valid <= offer_any;
-      off_vc <= offer_select;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    off_head <= offer_entry.head;
-    off_last <= offer_entry.last;
-    off_route <= offer_entry.route;
-    off_reduce <= offer_entry.reduce;
-    off_index <= offer_entry.index;
-    off_expect <= offer_entry.expected;
-    off_mcast <= offer_entry.mcast;
-    offer_bank <= offer_entry.bank;
-    offer_side <= offer_entry.side;
-    off_header <= offer_entry.head ? offer_entry.side[27:0] : packet_header[offer_select];
-  end
-
-  // hold the header of the packet in flight per VC
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < 2; v++) begin
-      if (next_valid[v][0] && next_entry[v][0].head) begin
-        packet_header[v] <= next_entry[v][0].side[27:0];
-      end
-    end
+    off_head <= gnt ? choice_entry[1].head : choice_entry[0].head;
+    off_last <= gnt ? choice_entry[1].last : choice_entry[0].last;
+    off_route <= gnt ? choice_entry[1].route : choice_entry[0].route;
+    off_reduce <= gnt ? choice_entry[1].reduce : choice_entry[0].reduce;
+    off_index <= gnt ? choice_entry[1].index : choice_entry[0].index;
+    off_expect <= gnt ? choice_entry[1].expected : choice_entry[0].expected;
+    off_mcast <= gnt ? choice_entry[1].mcast : choice_entry[0].mcast;
+    offer_bank <= gnt ? choice_entry[1].bank : choice_entry[0].bank;
+    offer_side <= gnt ? choice_entry[1].side : choice_entry[0].side;
+    off_header <= gnt ? choice_header[1] : choice_header[0];
   end
 
   // read address stage
@@ -559,10 +614,10 @@ module input_queue #(
       read2_valid <= 1'b0;
       out_credit <= '0;
     end else begin
-      read1_valid <= grant;
+      read1_valid <= gnt && off_valid;
       read2_valid <= read1_valid;
-      out_credit[0] <= grant && !off_vc;
-      out_credit[1] <= grant && off_vc;
+      out_credit[0] <= pop[0];
+      out_credit[1] <= pop[1];
     end
   end
 
