@@ -82,6 +82,12 @@ module ni_target
     BODY_BARRIER
   } body_t;
 
+  typedef enum logic [1:0] {
+    PARK_EMPTY,
+    PARK_HEAD,
+    PARK_FULL
+  } park_t;
+
   logic [3:0] kind;
   logic [3:0] op;
   logic head_write;
@@ -97,13 +103,20 @@ module ni_target
   logic w_take;
   logic drop;
   logic request_busy;
-  logic release_busy;
   logic release_head;
+  logic release_waiting;
+  logic park_take;
+  logic park_fill;
+  logic park_short;
+  logic park_skip;
+  logic skip_pop;
+  park_t park_state;
+  logic [56:0] park_descriptor;
+  logic [255:0] park_data;
   logic echo_head;
   logic echo_busy;
   logic echo_pop;
-  logic release_aw_take;
-  logic release_w_take;
+  logic release_take;
   logic request_turn;
   logic release_fire;
   logic packet_open;
@@ -126,18 +139,31 @@ module ni_target
   assign w_free = !axi_w_valid || axi_w_ready;
   assign ar_free = !axi_ar_valid;
 
-  // Hazard: VC1 release packets share AW and W with VC0 writes, so they take them at
-  // packet boundaries, ahead of VC0. VC0 allocations leave one table entry spare,
-  // so a release never waits for entries that only VC1 injection frees. A release
-  // can still wait for the VC0 burst already on W. A unicast burst finishes on its
-  // own wormhole path, but a multicast or reduction result burst can wait on other
-  // tiles' VC0 ejection.
+  // VC1 ejection never waits on VC0. B heads go to the B channel and R packets
+  // to the R channel, which the cluster always drains, and echoes are dropped. A
+  // release moves at once into the park register, which is empty on arrival as
+  // long as a tile waits for at most one barrier release, and only the register
+  // then waits for AW and W. Those can be held by a multicast burst that waits on
+  // other tiles' VC0 ejection, which in turn can wait for R packets that reach
+  // this tile behind the release. A second release that meets a full register
+  // waits in the queue, which only a breach of that bound allows.
   assign release_head = rel_valid && rel_head && rel_is_release && !rel_is_echo;
-  assign rel_owns = release_head || echo_head || (rel_valid && !rel_head && (release_busy || echo_busy));
-  assign request_turn = !release_busy && !release_head;
-  assign release_aw_take = release_head && !request_busy && aw_free && table_free;
-  assign release_w_take = rel_valid && !rel_head && release_busy && w_free;
-  assign rel_pop = release_aw_take || release_w_take || echo_pop;
+  // the register refills in the cycle it is written out, one release per two cycles
+  assign park_take = release_head && !rel_last && ((park_state == PARK_EMPTY) || release_take);
+  assign park_fill = rel_valid && !rel_head && (park_state == PARK_HEAD);
+  assign skip_pop = rel_valid && !rel_head && park_skip;
+  // a release without a beat is outside the bound and is dropped
+  assign park_short = release_head && rel_last;
+  assign rel_owns = release_head || echo_head || (rel_valid && !rel_head && ((park_state == PARK_HEAD) || park_skip || echo_busy));
+  assign rel_pop = park_take || park_fill || skip_pop || park_short || echo_pop;
+
+  // The parked release loads AW and W together at a VC0 packet boundary, ahead
+  // of VC0. VC0 allocations leave one table entry spare, so it never waits for
+  // entries that only VC1 injection frees. It waits for an empty W register to
+  // keep wready off the table allocation.
+  assign release_waiting = park_state == PARK_FULL;
+  assign request_turn = !release_waiting;
+  assign release_take = release_waiting && !request_busy && aw_free && !axi_w_valid && table_free;
 
   // The root's own release comes back while its barrier burst may still hold W, and
   // that burst waits for the release to leave. The root has already written the same
@@ -151,7 +177,7 @@ module ni_target
   assign aw_take = head_write && request_turn && table_spare && (head_barrier ? release_fire : aw_free);
   // a release head and a read head can meet here in one cycle, and the table
   // allocates one entry per cycle, so the read waits for the release
-  assign ar_take = head_read && table_spare && ar_free && !release_aw_take;
+  assign ar_take = head_read && table_spare && ar_free && !release_take;
   assign w_take = body && (((body_mode == BODY_WRITE) && w_free) || ((body_mode == BODY_BARRIER) && release_fire));
   assign drop = head_other || (body && (body_mode == BODY_DROP));
   assign req_pop = aw_take || ar_take || w_take || drop;
@@ -164,10 +190,10 @@ module ni_target
   assign arrive_take = arrive_write && !req_has_head && !next_pending && !(packet_open && (body_mode == BODY_BARRIER)) && request_turn && table_spare && aw_free;
 
   assign alloc_op = arrive_take ? arrive_side[27:24] : op;
-  assign alloc = aw_take || ar_take || release_aw_take || arrive_take;
+  assign alloc = aw_take || ar_take || release_take || arrive_take;
   assign alloc_read = ar_take;
-  assign alloc_posted = release_aw_take || is_reduce_op(alloc_op) || (alloc_op == OP_RELEASE);
-  assign alloc_id = release_aw_take ? rel_data[64:61] : (arrive_take ? arrive_data[64:61] : req_data[64:61]);
+  assign alloc_posted = release_take || is_reduce_op(alloc_op) || (alloc_op == OP_RELEASE);
+  assign alloc_id = release_take ? park_descriptor[56:53] : (arrive_take ? arrive_data[64:61] : req_data[64:61]);
   assign alloc_source = arrive_take ? arrive_side[15:8] : req_side[15:8];
 
   // release packet: same masks and data, sent back to the contributor set
@@ -185,7 +211,8 @@ module ni_target
       packet_open <= 1'b0;
       next_pending <= 1'b0;
       request_busy <= 1'b0;
-      release_busy <= 1'b0;
+      park_state <= PARK_EMPTY;
+      park_skip <= 1'b0;
       echo_busy <= 1'b0;
       evt_err <= 1'b0;
     end else begin
@@ -206,11 +233,45 @@ module ni_target
 
       if (aw_take || arrive_take) request_busy <= 1'b1;
       else if (w_take && req_last && !next_pending) request_busy <= 1'b0;
-      if (release_aw_take) release_busy <= 1'b1;
-      else if (release_w_take && rel_last) release_busy <= 1'b0;
+      case (park_state)
+        PARK_EMPTY: if (park_take) park_state <= PARK_HEAD;
+        PARK_HEAD: if (park_fill) park_state <= PARK_FULL;
+        default: begin
+          if (park_take) park_state <= PARK_HEAD;
+          else if (release_take) park_state <= PARK_EMPTY;
+        end
+      endcase
+      // beats beyond the first are outside the bound and are dropped
+      if (park_fill) park_skip <= !rel_last;
+      else if (skip_pop && rel_last) park_skip <= 1'b0;
       if (echo_pop) echo_busy <= !rel_last;
-      evt_err <= head_other;
+      evt_err <= head_other || park_short || (park_fill && !rel_last);
     end
+  end
+
+  // park register, the release's AW with one beat
+  logic park_head_clk;
+  clock_gate u_cg_park_head (
+    .clk(clk),
+    .en(park_take),
+    .test_en(scan_en),
+    .gclk(park_head_clk)
+  );
+
+  always_ff @(posedge park_head_clk) begin
+    park_descriptor <= {rel_data[64:56], rel_data[47:0]};
+  end
+
+  logic park_data_clk;
+  clock_gate u_cg_park_data (
+    .clk(clk),
+    .en(park_fill),
+    .test_en(scan_en),
+    .gclk(park_data_clk)
+  );
+
+  always_ff @(posedge park_data_clk) begin
+    park_data <= rel_data;
   end
 
   // cluster write source
@@ -219,9 +280,9 @@ module ni_target
   always_comb begin
     aw_descriptor = req_data[64:0];
     if (arrive_take) aw_descriptor = arrive_data;
-    if (release_aw_take) aw_descriptor = rel_data[64:0];
+    if (release_take) aw_descriptor = {park_descriptor[56:48], 8'd0, park_descriptor[47:0]};
   end
-  assign write_take = aw_take || release_aw_take || arrive_take;
+  assign write_take = aw_take || release_take || arrive_take;
 
   // AW register
   logic aw_clk;
@@ -261,16 +322,16 @@ module ni_target
   logic w_clk;
   clock_gate u_cg_w (
     .clk(clk),
-    .en(w_take || release_w_take),
+    .en(w_take || release_take),
     .test_en(scan_en),
     .gclk(w_clk)
   );
 
-  // release bodies write every byte
+  // a release writes one beat with every byte
   always_ff @(posedge w_clk) begin
-    axi_w_data <= release_w_take ? rel_data : req_data;
-    axi_w_strb <= release_w_take ? 32'hFFFF_FFFF : req_side;
-    axi_w_last <= release_w_take ? rel_last : req_last;
+    axi_w_data <= release_take ? park_data : req_data;
+    axi_w_strb <= release_take ? 32'hFFFF_FFFF : req_side;
+    axi_w_last <= release_take || req_last;
   end
 
   always_ff @(posedge clk) begin
@@ -281,7 +342,7 @@ module ni_target
     end else begin
       if (write_take) axi_aw_valid <= 1'b1;
       else if (axi_aw_ready) axi_aw_valid <= 1'b0;
-      if (w_take || release_w_take) axi_w_valid <= 1'b1;
+      if (w_take || release_take) axi_w_valid <= 1'b1;
       else if (axi_w_ready) axi_w_valid <= 1'b0;
       if (ar_take) axi_ar_valid <= 1'b1;
       else if (axi_ar_ready) axi_ar_valid <= 1'b0;

@@ -79,7 +79,9 @@ module ni_write
   assign aw_op = aw_user[19:16];
   assign aw_collective = aw_op != OP_UNICAST;
   assign aw_mcast = aw_op == OP_MCAST;
-  assign aw_posted = is_reduce_op(aw_op);
+  // A barrier contribution is one beat, so its release fits the park register
+  // at every contributor. A longer one is answered like a reserved op.
+  assign aw_posted = is_reduce_op(aw_op) && !((aw_op == OP_BARRIER) && (aw_len != 8'd0));
   assign aw_reserved = aw_collective && !aw_mcast && !aw_posted;
   assign aw_mask = aw_collective ? aw_user[15:8] : 8'h00;
   assign aw_dst = aw_collective ? aw_user[7:0] : aw_addr[47:40];

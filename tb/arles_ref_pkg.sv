@@ -34,6 +34,9 @@ package arles_ref_pkg;
   localparam int COLLECTIVE_BEATS = 31;
   localparam int FPU_LATENCY = 4;
 
+  // barrier contributions and releases carry exactly one beat
+  localparam int BARRIER_BEATS = 1;
+
   // integer lanes of the shipped block, so an integer operation takes 8 / INT_LANES cycles
   localparam int INT_LANES = 4;
 
@@ -74,6 +77,12 @@ package arles_ref_pkg;
   function automatic bit is_reserved_op(input logic [3:0] op);
     /* verilator no_inline_task */
     return op == 4'd7 || op == 4'd14 || op == 4'd15;
+  endfunction
+
+  // AWUSER writes answered SLVERR with nothing injected
+  function automatic bit is_rejected_write(input logic [3:0] op, input int len);
+    /* verilator no_inline_task */
+    return is_reserved_op(op) || op == OP_RELEASE || (op == OP_BARRIER && len != BARRIER_BEATS - 1);
   endfunction
 
   // head side field

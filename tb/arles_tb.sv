@@ -304,6 +304,8 @@ module arles_tb;
   int group_next;
   int address_next;
   int decerr_count;
+  int packets_since_release;
+  bit release_bound;
 
   // report a broken rule
 
@@ -624,6 +626,7 @@ module arles_tb;
 
   local_write write_pool[$];
   local_read read_pool[$];
+  local_write release_write;
   slave_burst slave_aw[$];
   logic [255:0] slave_w_data[$];
   logic [31:0] slave_w_strb[$];
@@ -660,6 +663,7 @@ module arles_tb;
       slave_r_current = null;
       write_pool.delete();
       read_pool.delete();
+      release_write = null;
       axi_mst_awready <= 0;
       axi_mst_wready <= 0;
       axi_mst_arready <= 0;
@@ -1698,6 +1702,12 @@ module arles_tb;
       return packet;
     endfunction
 
+    // A tile waits for at most one barrier release, so a release into this cluster
+    // follows only once the previous one has been written on axi_mst_.
+    static function bit release_free();
+      return release_write == null || release_write.done;
+    endfunction
+
     static function link_packet link_multicast(input int in_port, input logic [3:0] op, input int sx, input int sy,
                                                   input int dst_x, input int dst_y, input int mask_x, input int mask_y,
                                                   input int beats, input logic [3:0] id, input bit send);
@@ -1723,6 +1733,7 @@ module arles_tb;
       packet.strict = 1;
       packet.tag = $sformatf("%s from (%0d,%0d) on %s", op == OP_RELEASE ? "release" : "multicast", sx, sy, port_name(in_port));
       route = mcast_fork(in_port, tx, ty, side, bound_x, bound_y);
+      if (op == OP_RELEASE && beats != BARRIER_BEATS) fail($sformatf("bench: %s with %0d beats", packet.tag, beats));
       group_next++;
       group = group_next;
       for (int o = 0; o < 4; o++) begin
@@ -1734,8 +1745,13 @@ module arles_tb;
         end
       end
       if (route[PORT_L]) begin
-        void'(expect_local_write(tile_address(dst_x, dst_y, offset), beats - 1, data, strb, null, packet.tag));
+        local_write write;
+        write = expect_local_write(tile_address(dst_x, dst_y, offset), beats - 1, data, strb, null, packet.tag);
         if (op == OP_MCAST) expect_b_to(sx, sy, id, offset[38] ? RESP_SLVERR : RESP_OKAY, packet.tag);
+        if (op == OP_RELEASE) begin
+          if (release_bound && !release_free()) fail($sformatf("bench: %s reaches this tile while an earlier release is not yet written", packet.tag));
+          release_write = write;
+        end
       end
       if (send) send_packet(in_port, packet);
       return packet;
@@ -1844,7 +1860,7 @@ module arles_tb;
           first += beats;
           packet_index++;
         end
-      end else if (is_reserved_op(op)) begin
+      end else if (is_rejected_write(op, len)) begin
         txn.resp_expected = RESP_SLVERR;
       end
       aw_queue.push_back(txn);
@@ -1925,6 +1941,7 @@ module arles_tb;
       int flows;
       int first;
       job = new();
+      if (op == OP_BARRIER && beats != BARRIER_BEATS) fail($sformatf("bench: barrier with %0d beats", beats));
       offset = next_offset(0);
       job.addr = tile_address(root_x, root_y, offset);
       job.id = id;
@@ -2066,6 +2083,7 @@ module arles_tb;
       end
       write_pool.delete();
       read_pool.delete();
+      release_write = null;
       for (int i = 0; i < 16; i++) begin
         write_outstanding[i].delete();
         read_outstanding[i].delete();
@@ -2153,6 +2171,8 @@ module arles_tb;
     errors = 0;
     notes = 0;
     decerr_count = 0;
+    packets_since_release = 0;
+    release_bound = 1;
     cycle = 0;
     group_next = 0;
     address_next = 0;

@@ -25,7 +25,20 @@
       for (int d = 0; d < 4; d++) begin
         while (queued_flits(d) < 48) begin
           if (outputs[d] == PORT_L) begin
-            void'(link_multicast(d, OP_RELEASE, tx, ty + 2, tx, ty, 0, 2, COLLECTIVE_BEATS, 4'(d), 1));
+            reduction_job job;
+
+            // Mix one-beat releases, one at a time, into reduction results for this root
+            // that have a single flow from the north. Neither answers over the mesh, so
+            // no response competes with the contributions on the local input. A release
+            // goes out after 16 results or more, once the previous one is written.
+            if (release_free() && packets_since_release >= 16) begin
+              void'(link_multicast(d, OP_RELEASE, tx, ty + 2, tx, ty, 0, 2, BARRIER_BEATS, 4'(d), 1));
+              packets_since_release = 0;
+            end else begin
+              job = make_reduction(OP_INT_ADD, tx, ty, tx, ty + 2, 0, 1, COLLECTIVE_BEATS, 4'($urandom_range(15)));
+              inject_reduction(job, 5'b00001);
+              packets_since_release++;
+            end
           end else begin
             int vc;
             vc = $urandom_range(4) == 0 ? 1 : 0;
@@ -80,7 +93,7 @@
       progress("workload: phase 0, N->S S->N E->W W->E and local writes into this tile");
       workload_phase(0, 1700, 300, worst, total, measured);
       wait_quiet(4000, "workload phase 0");
-      progress("workload: phase 1, N->L (releases) L->S (reduction contributions) S->N E->W W->E");
+      progress("workload: phase 1, N->L (reduction results and one-beat releases) L->S (reduction contributions) S->N E->W W->E");
       workload_phase(1, 1700, 300, worst, total, measured);
       wait_quiet(4000, "workload phase 1");
       $display("FIGURE port_throughput_pct %0.1f", worst);
@@ -585,7 +598,7 @@
       foreach (ops[i]) begin
         reduction_job job;
         progress($sformatf("mixed: op %0d, three flows (L W S) as root, short packets", ops[i]));
-        job = make_reduction(ops[i], tx, ty, 0, 0, 7, 7, 3 + i % 5, 4'(i));
+        job = make_reduction(ops[i], tx, ty, 0, 0, 7, 7, ops[i] == OP_BARRIER ? BARRIER_BEATS : 3 + i % 5, 4'(i));
         inject_reduction(job, 5'b11111);
         wait_quiet(1500, $sformatf("op %0d reduction", ops[i]));
       end
@@ -696,8 +709,20 @@
       wait_quiet(1500, "barrier release at this tile");
 
       progress("mcast: release multicast through this tile in both dimensions");
-      void'(link_multicast(PORT_W, OP_RELEASE, 1, ty, 0, 0, 7, 7, 4, 4'd13, 1));
+      void'(link_multicast(PORT_W, OP_RELEASE, 1, ty, 0, 0, 7, 7, BARRIER_BEATS, 4'd13, 1));
       wait_quiet(1500, "release from W");
+
+      // Hold the cluster's AW channel so that the first release fills the AW register and
+      // the second the park register. The third is past the bound and must wait, not
+      // replace the parked one.
+      progress("mcast: three releases into this tile past the one-barrier bound, cluster AW held");
+      release_bound = 0;
+      slave_aw_ready_pct = 0;
+      for (int k = 0; k < 3; k++) void'(link_multicast(PORT_N, OP_RELEASE, tx, 7, 0, 0, 7, 7, BARRIER_BEATS, 4'(k), 1));
+      wait_cycles(100);
+      slave_aw_ready_pct = 100;
+      wait_quiet(1500, "releases past the bound");
+      release_bound = 1;
       set_bounds(15, 15);
     endtask
 
@@ -1119,6 +1144,16 @@
       reg_read(REG_STATUS, value);
       if (value[2] != 0) fail("STATUS NI_ERR not cleared by writing 1");
 
+      progress("regs: two-beat barrier contribution answered SLVERR, nothing injected, NI_ERR set");
+      txn = master_write(tx - 2, ty, 1, 4'd2, OP_BARRIER, 0, 0);
+      wait_quiet(500, "two-beat barrier");
+      if (!txn.finished) fail("two-beat barrier contribution got no B");
+      reg_read(REG_STATUS, value);
+      if (value[2] != 1) fail($sformatf("STATUS %08h: NI_ERR not set after a two-beat barrier contribution", value));
+      reg_write(REG_STATUS, 32'h4);
+      reg_read(REG_STATUS, value);
+      if (value[2] != 0) fail("STATUS NI_ERR not cleared by writing 1");
+
       progress("regs: TABLE_FULL from reductions past the table bound, one input held");
       table_past_bound_held();
     endtask
@@ -1313,9 +1348,16 @@
           int sy;
           int dx;
           int dy;
+          logic [3:0] op;
+          logic [4:0] route;
           pick_route(in_port, PORT_L, sx, sy, dx, dy);
-          void'(link_multicast(in_port, $urandom_range(3) == 0 ? OP_RELEASE : OP_MCAST, sx, sy, dst_x, dst_y, mask_x, mask_y,
-                               $urandom_range(COLLECTIVE_BEATS, 1), 4'($urandom_range(15)), 1));
+
+          // a release into this cluster waits until the previous one is written
+          op = $urandom_range(3) == 0 ? OP_RELEASE : OP_MCAST;
+          route = mcast_fork(in_port, tx, ty, head_side(KIND_WRITE, op, 4'(mask_y), 4'(mask_x), 4'(sy), 4'(sx), 4'(dst_y), 4'(dst_x)), bound_x, bound_y);
+          if (op == OP_RELEASE && route[PORT_L] && !release_free()) op = OP_MCAST;
+          void'(link_multicast(in_port, op, sx, sy, dst_x, dst_y, mask_x, mask_y,
+                               op == OP_RELEASE ? BARRIER_BEATS : $urandom_range(COLLECTIVE_BEATS, 1), 4'($urandom_range(15)), 1));
           break;
         end
       end
@@ -1340,7 +1382,7 @@
         side = head_side(KIND_WRITE, op, 4'(mask_y), 4'(mask_x), 4'($urandom_range(15) & ~mask_y), 4'($urandom_range(15) & ~mask_x), 4'(root_y), 4'(root_x));
         if (reduce_expect(tx, ty, side, bound_x, bound_y) != 0) begin
           job = make_reduction(op, root_x, root_y, int'(side_src_x(side)), int'(side_src_y(side)), mask_x, mask_y,
-                               $urandom_range(COLLECTIVE_BEATS, 1), 4'($urandom_range(15)));
+                               op == OP_BARRIER ? BARRIER_BEATS : $urandom_range(COLLECTIVE_BEATS, 1), 4'($urandom_range(15)));
           inject_reduction(job, 5'b11111);
           current = job;
           break;
