@@ -85,3 +85,35 @@ test-check-floorplan: $(BUILD)/4_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Sign-off and project checks
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES := 8
+
+.PHONY: bench front early model picture ci
+
+# Lock, design, bench and mutants of the RTL
+front:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/front
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Constraints and taps on the placed database
+early: $(BUILD)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Murphi protocol models (outside CI)
+model:
+	$(MAKE) -C model
+
+# Layout picture of the placed database
+PYTHON_EXE ?= python3
+
+picture: $(BUILD)/4_place.odb
+	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/4_place.odb $(BUILD)/4_place.def > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/4_place.def runs/layout_place.png
+
+# The test command of the README
+ci: front place early check-floorplan test-check-floorplan

@@ -498,13 +498,16 @@ each kind of collective:
        accepted by the local input. At the root the merged result is
        written into the cluster with AW and W, and its B is taken by the NI.
    * - barrier (op 12)
-     - Posted, like a reduction, and reduced as AND. The root's NI writes
+     - One beat (``awlen`` = 0); a longer barrier write is answered SLVERR
+       like a reserved op. Posted, like a reduction, and reduced as AND. The root's NI writes
        the result into its own cluster once (its B is taken by the NI) and
        sends a release (op 13) on VC1 to the contributor set, with ``dst``
        = the header's ``src``, the same masks and ``src`` = the root.
    * - release (op 13, from the mesh)
-     - Written into the cluster at every target with AW and W, its B taken
-       by the NI, and no response sent. The root drops its own returning
+     - Written into the cluster at every target as one AW with ``awlen`` = 0
+       and one W beat with every strobe set, its B taken by the NI, and no
+       response sent. The release leaves the VC1 ejection queue for a
+       release register at once, so responses behind it keep flowing. The root drops its own returning
        copy, so the root's cluster sees exactly one write per barrier.
    * - reserved (op 7, 13, 14, 15 in ``awuser``)
      - The W beats are taken, nothing is injected, the write is answered
@@ -751,8 +754,9 @@ Where requests meet
      - The second waits (``awready`` or ``arready`` low) as given in
        `Requests from the cluster`_.
    * - barrier release and mesh writes into the cluster
-     - The release takes AW and W at the next packet boundary, ahead of
-       waiting VC0 writes, but waits for a VC0 burst already on W. A read
+     - The release waits in its release register and takes AW and W at the
+       next packet boundary, ahead of waiting VC0 writes, after a VC0 burst
+       already on W. A read
        head that meets a release head in the same cycle waits until the
        release has taken AW.
    * - AXI4-Lite write to a counter in the cycle of an increment
@@ -852,6 +856,8 @@ deadlock only while software keeps these bounds:
 * Every tile of a reduction's contributor set contributes every flit of the
   reduction, with the same header, address and length.
 * A collective's masks stay within ``MESH_BOUNDS``.
+* A barrier contribution is one beat, and a tile has at most one barrier
+  whose release it has not received.
 
 ``STATUS.TABLE_FULL`` and ``TABLE_FULL_CYCLES`` show a breach of the first
 and third bounds, and in revision A+B ``STATUS`` bit 1 shows a breach of the

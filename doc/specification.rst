@@ -95,8 +95,8 @@ carries requests (writes with their data, reads, multicast writes, reduction
 contributions and barrier arrivals). VC1 carries responses (B, R and the
 per-destination B of a multicast) and barrier releases. Because a response
 never waits for a request, and every interface always takes responses, the
-two message classes cannot block each other. Barrier releases are the one
-exception (see `Known limitations`_). Each link advertises 64 credits per
+two message classes cannot block each other. Barrier releases need a
+register of their own for this (see `Known limitations`_). Each link advertises 64 credits per
 VC, and a credit returns when a flit leaves the input queue.
 
 Routing
@@ -638,14 +638,21 @@ Known limitations
 -----------------
 
 A barrier release travels on VC1 but is written into the cluster through
-the same AW and W registers as the VC0 writes from the mesh. The release
-takes them at a packet boundary, ahead of waiting VC0 writes, and the NI
-keeps one outstanding-table entry spare for it. A release can still wait for
-a VC0 burst that is already on W. A unicast burst finishes on its own
-wormhole path, but the rest of a multicast or reduction result burst can
-wait for the VC0 ejection of other tiles, so the release then depends on
-VC0 progress elsewhere. Whether this dependence can close a deadlock cycle
-is open, and neither model covers it.
+the same AW and W registers as the VC0 writes from the mesh. Those
+registers can be held by a VC0 burst whose other branch waits elsewhere in
+the mesh, so a release waiting at the head of the VC1 ejection queue could
+block the read responses behind it (design review, finding 14). The NI
+therefore moves every release into a release register as soon as it
+reaches the head of the queue, and only that register waits for AW and W.
+One register is enough under two software bounds given in the interface
+specification: a barrier contribution is one beat, and a tile has at most
+one barrier whose release it has not received. A second release that meets
+a full register waits in the queue, which is outside the bounds. The
+three-tile case of the review is argued in ``ni_target`` and tested by the
+NI's own cases, not by a testbench run or a model.
+
+A stream on one VC beside a blocked VC of the same input gets about half
+of the port, because the input offers its two VCs in alternate cycles.
 
 Testbench results
 -----------------
@@ -663,8 +670,8 @@ against a transaction-level reference model. You select a run with
      - Figure
    * - ``workload``
      - sustained permutation traffic on all five inputs, including local
-       writes, releases and reduction contributions
-     - ``port_throughput_pct`` 99.9
+       writes, one-beat releases and reduction contributions
+     - ``port_throughput_pct`` 99.3
    * - ``latency``
      - uncontended heads on straight and turning routes between the links,
        on both VCs, and one local injection and ejection
@@ -672,7 +679,8 @@ against a transaction-level reference model. You select a run with
    * - ``reduce``
      - five-flow FP32 (``reduce_throughput_pct``, percent of one flit per
        four cycles), five-flow and two-flow INT32, two-flow FP32 and
-       four-flow BF16, each held to 99% of its own rate
+       four-flow BF16, every input pair as a two-flow reduction, each held
+       to 99% of its own rate
      - ``reduce_throughput_pct`` 101.9
    * - ``mixed``
      - every reduction op, INT32 and FP32 in flight together, a lone
@@ -693,7 +701,8 @@ against a transaction-level reference model. You select a run with
        after it ends
      -
    * - ``regs``
-     - reset values, access rules, counters, ``MESH_BOUNDS`` and ``STATUS``
+     - reset values, access rules, counters, ``MESH_BOUNDS`` and ``STATUS``,
+       a two-beat barrier answered SLVERR
      -
    * - ``table``
      - reductions in opposite orders within and past the table bound
@@ -702,3 +711,11 @@ against a transaction-level reference model. You select a run with
      - mixed traffic with back-pressure on every port (``+seed=16`` and
        ``+seed=2``)
      -
+
+The sign-off mutant check draws 50 mutants from the RTL. On the current
+RTL and bench it passes with two survivors. One makes an entry look idle
+early when the entry 16 rows above it is written (``red_table``); no pin
+pattern tried so far shows it. The other turns one compare of the unicast
+round-robin order to a constant (``switch_alloc``), which the directed
+arbitration cases of the ``latency`` run did not catch either. Both are
+open.

@@ -10,11 +10,36 @@ ports to flits. The block is one flat level, `arles_rtr`, with 14 SRAM macros.
 
 ![Placed layout](runs/layout_place.png)
 
-STATUS
+**Status: not signed off.** The RTL, the testbench, the protocol models, the
+specification and the flow through placement are in place; the clock tree, routing, GDS
+and the whole sign-off run are not done yet. Placed timing misses the 1.06 GHz clock by
+820 ps (run place-2), so RTL freeze has not been declared. The bench figures come from the
+sign-off bench run on commit `301e80a`; the placement figures from run place-2, whose RTL
+is that of commit `301e80a` with the input queue of `397a6d7` (the grant-path change of
+`ff4d802` came after it). Open items are listed in `signoff/pending` and `runs/`.
 
 ## Targets and results
 
-RESULTS
+| Target (Arles-RTR requirements) | Measured | Run |
+|---|---|---|
+| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | WNS -820 ps, TNS -1,672 ns after placement, no repair (not met) | place-2 |
+| Hold at FF | not run | |
+| AXI4-Lite at 530 MHz, synchronous with the core clock | clk_cfg paths +444 ps after placement | place-2 |
+| Scan shift at 100 MHz | shift-mode SDC passes `signoff --early`; not timed after placement | early on the power-grid database |
+| Modes func and shift; full scan and clock gating | 22,275 flops swapped to SDFH in 16 chains (one on clk_cfg); ICG clock gates behind `clock_gate`; chain shift not simulated | place-2 |
+| Uncertainty 30 ps setup, 8 ps hold | in the SDC; `signoff --early` sdc check passes | early |
+| Port budgets 470 / 380 / 755 ps | in the SDC from the mean clock arrival; `signoff --early` passes | early |
+| Outline 1.5:1 at 46% starting utilization | core 326.43 x 217.62 um (71,038 um2) from the synthesized area; not yet frozen | place-2 floorplan |
+| South edge and link edges | pin-order file read by the floorplan script | place-2 |
+| M1-M7 signal, M8/M9 power, a third of M7 reserved | flow settings; M7 use 14.5% at global route | place-2 |
+| SLVT at most 25% of cells | 20.9% | place-2 |
+| Static IR drop within 3% | not run | |
+| Head flit pin to pin at most 6 cycles | 5 cycles (`head_latency_cycles`) | bench `latency` |
+| One flit per port per cycle | 99.3% (`port_throughput_pct`, goal 99) | bench `workload` |
+| n flows merged give one flit every n-1 cycles | 101.9% of one flit per four cycles at five FP32 flows (`reduce_throughput_pct`, goal 99) | bench `reduce` |
+| About 50,000 cells | 103,971 cells at synthesis with `INT_LANES` = 4 (see the specification, Size) | place-2 synthesis |
+
+Bench runs, mutants and `signoff --early` are repeated by CI on every landing.
 
 ## Building
 
