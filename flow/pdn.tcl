@@ -22,9 +22,13 @@ set stripes [lsort -real -index 0 $stripes]
 if {[llength $stripes] < 2} {
   error "the floorplan has no M7 reservation"
 }
-set period [expr {[lindex $stripes 1 0] - [lindex $stripes 0 0]}]
-set band_start [lindex $stripes 0 1]
-set band_width [expr {$period - ([lindex $stripes 0 1] - [lindex $stripes 0 0])}]
+set m7_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]]
+set m7_pitch [expr {([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / double($dbu)}]
+set period [expr {$m7_reserve_period_tracks * $m7_pitch}]
+set band_width [expr {$period - ceil($m7_reserve_period_tracks * $m7_reserve_fraction) * $m7_pitch}]
+# The first stripe may be cut by the die edge, and the last widened, so the phase comes from the
+# right edge of the second stripe.
+set band_start [lindex $stripes 1 1]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 puts [format "M7 stripes every %.3f um, free bands %.3f um wide from x = %.3f" $period $band_width $band_start]
 

@@ -160,13 +160,17 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay max -group_path_count 50 -format end > $report_dir/4_place_endpoints.txt
 report_worst_slack -max > $report_dir/4_place_summary.txt
 report_tns -max >> $report_dir/4_place_summary.txt
-report_design_area >> $report_dir/4_place_summary.txt
-report_cell_usage -file $report_dir/4_place_cells.txt
+report_design_area
+report_cell_usage -file $report_dir/4_place_cells.json
 puts [exec cat $report_dir/4_place_summary.txt]
 
 # Estimate congestion by a global route that is not kept
+# The clock nets are skipped: before the tree each is one net of 7,000 sinks, whose Steiner tree
+# overflows the router's edge counters (GRT-0229). A failed estimate leaves the placed database.
 if {$congestion_estimate} {
   set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-  global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
-    -congestion_report_file $report_dir/4_place_congestion.rpt
+  if {[catch {global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations \
+      -skip_large_fanout_nets 1000 -congestion_report_file $report_dir/4_place_congestion.rpt} message]} {
+    puts "WARNING: congestion estimate failed: $message"
+  }
 }

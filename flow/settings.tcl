@@ -77,7 +77,7 @@ set via_stack_columns 4
 
 # Placement
 set place_density 0.62
-set place_timing_driven 0
+set place_timing_driven 1
 set place_max_displacement {60 60}
 set congestion_estimate 1
 set congestion_iterations 5

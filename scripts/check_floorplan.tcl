@@ -267,6 +267,22 @@ foreach net_name {VDD VSS} {
   }
 }
 verdict m7_clear_of_supply [expr {$intrusions == 0}] "$intrusions supply shapes in the reserved stripes"
+set misplaced 0
+set straps 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      incr straps
+      foreach stripe $stripes {
+        if {[$box xMax] > [lindex $stripe 0] && [$box xMin] < [lindex $stripe 1]} {
+          incr misplaced
+        }
+      }
+    }
+  }
+}
+verdict m9_straps_in_bands [expr {$straps > 0 && $misplaced == 0}] "$misplaced of $straps M9 straps over a reserved stripe"
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   set box [$inst getBBox]

@@ -59,3 +59,10 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Scan data pins in functional mode get the link budget, as the SDC gives them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
