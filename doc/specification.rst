@@ -399,10 +399,15 @@ along the south edge, the partial sums to the west. The band holds the NI,
 the offload registers, the AXI4-Lite block and the south link registers, and
 has no macro. The crossbar and the switch allocator sit in the center. Each
 header macro sits inside its queue's logic area, clear of the macro
-channels. The reduction unit gets a placement region of about 3,900 um2
-directly above the partial-sum pair, which holds the table, the pick and the
-match together. Channels between macros are at least 10 um, to leave room
-for hold buffers at the macro pins.
+channels. The reduction table gets a placement region directly above the
+partial-sum pair, which holds the table, the pick and the match together. It
+is sized at twice the synthesized area of those cells, and at least 3,900
+um2. The rest of the reduction unit (operand selects, integer unit, result
+path) is placed freely, because its 256-bit buses run from the partial-sum
+pair and the queues to the offload pins. Inside the region they overflowed
+the vertical routing layers above the pair's channel (run place-5).
+Channels between macros are at least 10 um, to leave room for hold buffers
+at the macro pins.
 
 The south pin order, west to east, is ``fpu_``, ``axi_mst_``, clocks,
 resets, ``cfg_`` and ``scan_``, ``axi_slv_``, ``link_s_``. It is kept in a

@@ -41,7 +41,10 @@ set queue_channel 25.0
 set cell_gap 20.0
 set reduction_region_area 3900.0
 set reduction_region_density 0.5
-set reduction_prefix u_red.*
+# The region holds the table and its pick. The partial-sum datapath (operand selects, integer unit,
+# results) is left to the placer: its 256-bit buses run from the partial-sum pair and the queues to the
+# offload pins, and inside the region they overflowed the vertical layers above the pair's channel.
+set reduction_prefix u_red.u_table.*
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
