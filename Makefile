@@ -130,6 +130,30 @@ bench:
 early: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
+# The whole sign-off on the final database, then the project's own checks on it (outside CI)
+# Each step runs even when one before it fails, and the target fails when any of them did.
+SIGNOFF_STEPS := signoff-run check-scan-shift-final check-four-state-final check-targets test-checks
+
+.PHONY: signoff signoff-run check-scan-shift-final check-four-state-final $(SIGNOFF_STEPS)
+
+signoff: $(BUILD)/6_final.gds
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-run: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+
+check-scan-shift-final: $(BUILD)/6_final.gds
+	ODB=$(FINAL_ODB) CHECK_DIR=$(BUILD)/checks/scan_shift_final \
+	  $(OPENROAD) -log $(LOGS)/check_scan_shift_final.log scripts/check_scan_shift.tcl
+
+check-four-state-final: $(BUILD)/6_final.gds
+	ODB=$(FINAL_ODB) CHECK_DIR=$(BUILD)/checks/four_state_final \
+	  $(OPENROAD) -log $(LOGS)/check_four_state_final.log scripts/check_four_state.tcl
+
 # Murphi protocol models (outside CI)
 model:
 	$(MAKE) -C model
