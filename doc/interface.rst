@@ -528,6 +528,8 @@ each kind of collective:
        response sent. The release leaves the VC1 ejection queue for a
        release register at once, so responses behind it keep flowing. The root drops its own returning
        copy, so the root's cluster sees exactly one write per barrier.
+       A longer release, outside the software bounds, is forwarded whole,
+       only its first beat is written here, and ``STATUS.NI_ERR`` is set.
    * - reserved (op 7, 13, 14, 15 in ``awuser``)
      - The W beats are taken, nothing is injected, the write is answered
        with SLVERR and ``STATUS.NI_ERR`` is set. A release can only come

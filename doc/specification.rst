@@ -700,7 +700,9 @@ against a transaction-level reference model. You select a run with
      - Figure
    * - ``workload``
      - sustained permutation traffic on all five inputs, including local
-       writes, one-beat releases and reduction contributions
+       writes, one-beat releases and reduction contributions; round robin
+       at every link output (no input wins twice while another waits, and
+       the last winner of a pair goes last)
      - ``port_throughput_pct`` 99.4
    * - ``latency``
      - uncontended heads on straight and turning routes between the links,
@@ -715,21 +717,24 @@ against a transaction-level reference model. You select a run with
        output has no credits for 300 cycles
      - ``reduce_throughput_pct`` 100
    * - ``mixed``
-     - every reduction op, INT32 and FP32 in flight together, a lone
-       contribution forwarded unmerged
+     - every reduction op, INT32 and FP32 in flight together, INT32 min
+       and max with the operands in both orders, a lone contribution
+       forwarded unmerged
      -
    * - ``mcast``
      - forks, crossing full-mesh multicast bursts, same-cycle multicasts
        with overlapping targets, an empty match set, barriers at and
        through this tile, the multicast head credit rule with east held at
        9 credits, a multicast between two offset unicast streams (bounded
-       wait)
+       wait), a two-beat release
      -
    * - ``axi``
      - ID ordering, mixed reads and writes, the outstanding table, a 64-beat
        multicast cut into packets, a 64-beat write into this tile, reserved
        ops, B counts for bursts of 1 to 128 beats, packets that leave back
-       to back while W trickles in, W data that waits for a later read
+       to back while W trickles in, W data that waits for a later read,
+       WRAP writes and reads, the worst B response across the packets of a
+       burst, stray R and B responses (dropped, ``STATUS.NI_ERR`` set)
      - ``local_output_pct`` 100
    * - ``reset_core``, ``reset_cfg``
      - each reset alone in mid-traffic, and an access in the first cycle
@@ -750,7 +755,21 @@ against a transaction-level reference model. You select a run with
      -
 
 The sign-off mutant check draws 50 mutants from the RTL. On the RTL of
-commit ``f89d744`` and its bench it passes with one survivor, which turns one
-compare of the unicast round-robin order to a constant (``switch_alloc``);
-the directed arbitration cases of the ``latency`` run do not catch it. It is
-open.
+commit ``e4577ae`` with the bench of the commit that added the round-robin
+checks, it passes with no survivor (``make front``, 372 s). The earlier
+survivor, which turned one compare of the unicast round-robin order to a
+constant (``switch_alloc``), is caught by the round-robin check of the
+``workload`` run.
+
+The bench has these known gaps:
+
+* The local input is never a contender in the round-robin check.
+* FIXED bursts and WRAP bursts other than 32-byte ones are not driven.
+* A mutant that keeps the skip flag of ``ni_target`` set is not seen at the
+  pins, because the flag only shortens a search that gives the same answer.
+* The flit and cycle records of the ``latency`` run are kept in an array of
+  queues filled through a loop index, the pattern that made every reduction
+  input identical in an earlier bench under Verilator 5.046. The records
+  have not been checked for that fault.
+* The specification does not state the round-robin order of the ports, so
+  the check holds only the fairness rules above.

@@ -38,6 +38,11 @@ package arles_ref_pkg;
   localparam int WRITE_PACKET_BEATS = 8;
   localparam int MCAST_HEAD_CREDITS = WRITE_PACKET_BEATS + 2;
 
+  // AXI burst types
+  localparam logic [1:0] BURST_FIXED = 2'd0;
+  localparam logic [1:0] BURST_INCR = 2'd1;
+  localparam logic [1:0] BURST_WRAP = 2'd2;
+
   // barrier contributions and releases carry exactly one beat
   localparam int BARRIER_BEATS = 1;
 
@@ -191,6 +196,27 @@ package arles_ref_pkg;
     int left;
     left = beats - index * WRITE_PACKET_BEATS;
     return left > WRITE_PACKET_BEATS ? WRITE_PACKET_BEATS : left;
+  endfunction
+
+  // address of one 32-byte beat of a FIXED, INCR or WRAP burst
+  function automatic logic [39:0] beat_address(input logic [39:0] start, input int len, input logic [1:0] burst,
+                                               input int beat);
+    /* verilator no_inline_task */
+    logic [39:0] window;
+    if (burst == BURST_FIXED) return start;
+    if (burst != BURST_WRAP) return start + 40'(beat * 32);
+    window = 40'(len + 1) << 5;
+    return (start & ~(window - 40'd1)) | ((start + 40'(beat * 32)) & (window - 40'd1));
+  endfunction
+
+  // Beats of the next packet of a write burst. A 16-beat WRAP burst is also cut at its wrap
+  // point, position being the beat's place in the wrap window.
+  function automatic int next_packet_beats(input int left, input bit cut_at_wrap, input int position);
+    /* verilator no_inline_task */
+    int limit;
+    limit = WRITE_PACKET_BEATS;
+    if (cut_at_wrap && 16 - position < limit) limit = 16 - position;
+    return left < limit ? left : limit;
   endfunction
 
   // flits of a write burst on a link, a head per packet
@@ -460,6 +486,7 @@ package arles_ref_pkg;
     logic [3:0] id;
     logic [47:0] addr;
     int len;
+    logic [1:0] burst;
     logic [19:0] user;
     logic [255:0] data[$];
     logic [31:0] strb[$];
@@ -483,6 +510,7 @@ package arles_ref_pkg;
     function new();
       hold_after = -1;
       resp_expected = 2'b00;
+      burst = BURST_INCR;
     endfunction
   endclass
 

@@ -441,6 +441,12 @@ module arles_tb;
   link_packet scheduled_packet[$];
   master_txn txn_by_addr [logic [47:0]];
 
+  // B responses of single write packets, by packet address, and the packets of the next
+  // unicast burst that are to be answered SLVERR (bit k for packet k)
+  logic [1:0] packet_resp [logic [47:0]];
+  int error_packet_mask;
+  bit ordered_lanes;
+
   always @(posedge clk_core) begin : link_receivers
     for (int d = 0; d < 4; d++) begin
       logic [1:0] pulse;
@@ -582,7 +588,7 @@ module arles_tb;
         axi_slv_awaddr <= aw_current.addr;
         axi_slv_awlen <= 8'(aw_current.len);
         axi_slv_awsize <= 3'd5;
-        axi_slv_awburst <= 2'd1;
+        axi_slv_awburst <= aw_current.burst;
         axi_slv_awuser <= aw_current.user;
       end else begin
         axi_slv_awvalid <= 0;
@@ -626,7 +632,7 @@ module arles_tb;
         axi_slv_araddr <= ar_current.addr;
         axi_slv_arlen <= 8'(ar_current.len);
         axi_slv_arsize <= 3'd5;
-        axi_slv_arburst <= 2'd1;
+        axi_slv_arburst <= ar_current.burst;
       end else begin
         axi_slv_arvalid <= 0;
       end
@@ -807,7 +813,7 @@ module arles_tb;
           burst = slave_r_current;
           axi_mst_rvalid <= 1;
           axi_mst_rid <= burst.id;
-          axi_mst_rdata <= bench::memory_read(burst.addr[39:0] + 40'(burst.beat * 32));
+          axi_mst_rdata <= bench::memory_read(beat_address(burst.addr[39:0], burst.len, burst.burst, burst.beat));
           axi_mst_rresp <= burst.addr[38] ? RESP_SLVERR : RESP_OKAY;
           axi_mst_rlast <= burst.beat == burst.len;
         end else begin
@@ -1198,11 +1204,12 @@ module arles_tb;
     endfunction
 
     static function void schedule_write_response(input int out_port, input int rx, input int ry, input logic [3:0] id,
-                                                    input master_txn txn);
+                                                    input master_txn txn, input logic [47:0] address);
       link_packet packet;
       flit_t flit;
       logic [1:0] resp;
       resp = error_tiles[ry*16+rx] ? RESP_SLVERR : RESP_OKAY;
+      if (packet_resp.exists(address) && packet_resp[address] > resp) resp = packet_resp[address];
       flit.vc = 1;
       flit.last = 1;
       flit.side = head_side(KIND_WRITE_RESP, OP_UNICAST, 4'h0, 4'h0, 4'(ry), 4'(rx), 4'(ty), 4'(tx));
@@ -1230,7 +1237,7 @@ module arles_tb;
       id = head.data[64:61];
       txn = txn_by_addr.exists(address) ? txn_by_addr[address] : null;
       if (side_kind(side) == KIND_WRITE && side_op(side) == OP_UNICAST) begin
-        schedule_write_response(port, int'(side_dst_x(side)), int'(side_dst_y(side)), id, txn);
+        schedule_write_response(port, int'(side_dst_x(side)), int'(side_dst_y(side)), id, txn, address);
       end else if (side_kind(side) == KIND_READ && side_op(side) == OP_UNICAST) begin
         link_packet packet;
         flit_t flit;
@@ -1251,7 +1258,7 @@ module arles_tb;
           flit.last = beat == len;
           flit.side = '0;
           flit.side[1:0] = error_tiles[ry*16+rx] ? RESP_SLVERR : RESP_OKAY;
-          flit.data = initial_data(address[39:0] + 40'(beat * 32));
+          flit.data = initial_data(beat_address(address[39:0], len, head.data[60:59], beat));
           packet.flits.push_back(flit);
         end
         packet.txn = txn;
@@ -1263,7 +1270,7 @@ module arles_tb;
         logic [255:0] reach;
         reach = mcast_reach(port, tx, ty, side, bound_x, bound_y);
         for (int i = 0; i < 256; i++) begin
-          if (reach[i]) schedule_write_response(port, i % 16, i / 16, id, txn);
+          if (reach[i]) schedule_write_response(port, i % 16, i / 16, id, txn, address);
         end
       end
     endfunction
@@ -1394,11 +1401,14 @@ module arles_tb;
         end
         burst.expected = expected;
       end
-      if (burst.size != 3'd5 || burst.burst != 2'd1) fail($sformatf("axi_mst_ write to %012h: AWSIZE %0d AWBURST %0d, the request had 5 and INCR", burst.addr, burst.size, burst.burst));
+      if (burst.size != 3'd5 || burst.burst != (burst.expected != null ? burst.expected.burst : BURST_INCR)) begin
+        fail($sformatf("axi_mst_ write to %012h: AWSIZE %0d AWBURST %0d, the packet had 5 and %0d", burst.addr, burst.size, burst.burst,
+             burst.expected != null ? burst.expected.burst : BURST_INCR));
+      end
       for (int i = 0; i <= burst.len; i++) begin
         logic [255:0] merged;
         logic [39:0] address;
-        address = burst.addr[39:0] + 40'(i * 32);
+        address = beat_address(burst.addr[39:0], burst.len, burst.burst, i);
         merged = memory_read(address);
         for (int b = 0; b < 32; b++) begin
           if (burst.strb[i][b]) merged[b*8 +: 8] = burst.data[i][b*8 +: 8];
@@ -1426,7 +1436,10 @@ module arles_tb;
                burst.expected_read.tag, burst.addr, burst.expected_read.tile));
         end
       end
-      if (burst.size != 3'd5 || burst.burst != 2'd1) fail($sformatf("axi_mst_ read of %012h: ARSIZE %0d ARBURST %0d, the request had 5 and INCR", burst.addr, burst.size, burst.burst));
+      if (burst.size != 3'd5 || burst.burst != (burst.expected_read != null ? burst.expected_read.burst : BURST_INCR)) begin
+        fail($sformatf("axi_mst_ read of %012h: ARSIZE %0d ARBURST %0d, the request had 5 and %0d", burst.addr, burst.size, burst.burst,
+             burst.expected_read != null ? burst.expected_read.burst : BURST_INCR));
+      end
       burst.beat = 0;
       burst.due = cycle + slave_r_delay;
       slave_ar.push_back(burst);
@@ -1640,15 +1653,20 @@ module arles_tb;
 
     static function link_packet link_read_to_local(input int port, input int sx, input int sy, input int len,
                                                       input logic [3:0] id);
+      return link_read_burst(port, sx, sy, len, id, BURST_INCR, 0);
+    endfunction
+
+    static function link_packet link_read_burst(input int port, input int sx, input int sy, input int len,
+                                                   input logic [3:0] id, input logic [1:0] burst, input int start_beat);
       link_packet packet;
       link_packet response;
       local_read read;
       logic [39:0] offset;
       logic [255:0] data;
-      offset = next_offset(1);
+      offset = next_offset(1) + 40'(start_beat * 32);
       packet = new();
       packet.flits.push_back(make_flit(1'b0, 1'b1, head_side(KIND_READ, OP_UNICAST, 4'h0, 4'h0, 4'(sy), 4'(sx), 4'(ty), 4'(tx)),
-                                       descriptor(tile_address(tx, ty, offset), 8'(len), 3'd5, 2'd1, id)));
+                                       descriptor(tile_address(tx, ty, offset), 8'(len), 3'd5, burst, id)));
       if (verbose) progress($sformatf("link %s read from (%0d,%0d) id %0d len %0d offset %010h", port_name(port), sx, sy, id, len, offset));
       packet.tag = $sformatf("read from (%0d,%0d) of this tile", sx, sy);
       read = new();
@@ -1656,7 +1674,7 @@ module arles_tb;
       read.tile = {4'(ty), 4'(tx)};
       read.len = len;
       read.size = 3'd5;
-      read.burst = 2'd1;
+      read.burst = burst;
       read.tag = packet.tag;
       read_pool.push_back(read);
       response = new();
@@ -1664,7 +1682,7 @@ module arles_tb;
       data[3:0] = id;
       response.flits.push_back(make_flit(1'b1, 1'b0, head_side(KIND_READ_RESP, OP_UNICAST, 4'h0, 4'h0, 4'(ty), 4'(tx), 4'(sy), 4'(sx)), data));
       for (int beat = 0; beat <= len; beat++) begin
-        response.flits.push_back(make_flit(1'b1, beat == len, 32'(RESP_OKAY), initial_data(offset + 40'(beat * 32))));
+        response.flits.push_back(make_flit(1'b1, beat == len, 32'(RESP_OKAY), initial_data(beat_address(offset, len, burst, beat))));
       end
       response.head_data_mask = 256'hF;
       response.body_side_mask = 32'h3;
@@ -1827,6 +1845,90 @@ module arles_tb;
       return packet;
     endfunction
 
+    // Packets of a unicast burst, each answered with its own B, and one B to the cluster with
+    // the worst of them. A packet holds at most 8 beats. A WRAP burst of 8 beats or fewer
+    // stays one WRAP packet, and a 16-beat WRAP burst is cut at its wrap point into INCR packets.
+    static function void plan_unicast_write(input master_txn txn, input int dx, input int dy);
+      bit cut;
+      int first;
+      int position;
+      int count;
+      logic [1:0] packet_burst;
+      cut = txn.burst == BURST_WRAP && txn.len == 15;
+      packet_burst = cut ? BURST_INCR : txn.burst;
+
+      // count the packets first, for the tags
+      count = 0;
+      first = 0;
+      position = int'(txn.addr[8:5]);
+      while (first <= txn.len) begin
+        int beats;
+        beats = next_packet_beats(txn.len + 1 - first, cut, position);
+        first += beats;
+        position = (position + beats) % 16;
+        count++;
+      end
+      txn.packets = count;
+      txn.resp_expected = RESP_OKAY;
+      made_packets.delete();
+      first = 0;
+      position = int'(txn.addr[8:5]);
+      for (int index = 0; index < count; index++) begin
+        int beats;
+        logic [47:0] address;
+        logic [1:0] resp;
+        string tag;
+        beats = next_packet_beats(txn.len + 1 - first, cut, position);
+        if (cut) address = {txn.addr[47:40], beat_address(txn.addr[39:0], txn.len, BURST_WRAP, first)};
+        else if (txn.burst == BURST_INCR) address = txn.addr + 48'(first * 32);
+        else address = txn.addr;
+        tag = count == 1 ? txn.tag : $sformatf("%s packet %0d", txn.tag, index);
+        if (dx == tx && dy == ty) begin
+          logic [255:0] data[$];
+          logic [31:0] strb[$];
+          local_write write;
+          for (int beat = 0; beat < beats; beat++) begin
+            data.push_back(txn.data[first + beat]);
+            strb.push_back(txn.strb[first + beat]);
+          end
+          write = expect_local_write(address, beats - 1, data, strb, txn, tag);
+          write.burst = packet_burst;
+          txn.local_expected++;
+          resp = address[38] ? RESP_SLVERR : RESP_OKAY;
+        end else begin
+          link_packet packet;
+          packet = ni_packet(head_side(KIND_WRITE, OP_UNICAST, 4'h0, 4'h0, 4'(ty), 4'(tx), 4'(dy), 4'(dx)), address, beats - 1, txn.id, txn.data, txn.strb, first, 0);
+          packet.flits[0].data[60:59] = packet_burst;
+          packet.tag = tag;
+          expect_packet(unicast_port(tx, ty, dx, dy), packet);
+          made_packets.push_back(packet);
+          txn.remote_expected++;
+          resp = error_tiles[dy*16+dx] ? RESP_SLVERR : RESP_OKAY;
+          if (error_packet_mask[index]) begin
+            packet_resp[address] = RESP_SLVERR;
+            resp = RESP_SLVERR;
+          end
+        end
+        if (resp > txn.resp_expected) txn.resp_expected = resp;
+        txn_by_addr[address] = txn;
+        first += beats;
+        position = (position + beats) % 16;
+      end
+    endfunction
+
+    // unicast WRAP write of 2, 4, 8 or 16 beats, starting at one beat of its window
+    static function master_txn master_wrap_write(input int dx, input int dy, input int beats, input int start_beat, input logic [3:0] id);
+      master_txn txn;
+      logic [39:0] offset;
+      offset = next_offset(0) + 40'(start_beat * 32);
+      txn = new_write(tile_address(dx, dy, offset), beats - 1, id, 20'h0);
+      txn.burst = BURST_WRAP;
+      txn.tag = $sformatf("WRAP write id %0d to (%0d,%0d), %0d beats from beat %0d", id, dx, dy, beats, start_beat);
+      plan_unicast_write(txn, dx, dy);
+      aw_queue.push_back(txn);
+      return txn;
+    endfunction
+
     static function master_txn master_write(input int dx, input int dy, input int len, input logic [3:0] id,
                                                input logic [3:0] op, input int mask_x, input int mask_y);
       master_txn txn;
@@ -1837,39 +1939,7 @@ module arles_tb;
       txn = new_write(tile_address(dx, dy, offset), len, id, op == OP_UNICAST ? 20'h0 : user);
       txn.tag = $sformatf("write id %0d to (%0d,%0d) op %0d masks %0d,%0d len %0d bounds %0d,%0d", id, dx, dy, op, mask_x, mask_y, len, bound_x, bound_y);
       if (op == OP_UNICAST) begin
-
-        // one packet per 8 beats, each answered with its own B, one B to the cluster
-        txn.packets = packet_count(len + 1);
-        made_packets.delete();
-        txn.resp_expected = dx == tx && dy == ty ? (offset[38] ? RESP_SLVERR : RESP_OKAY) : (error_tiles[dy*16+dx] ? RESP_SLVERR : RESP_OKAY);
-        for (int index = 0; index < txn.packets; index++) begin
-          int first;
-          int beats;
-          logic [47:0] address;
-          string tag;
-          first = index * WRITE_PACKET_BEATS;
-          beats = packet_beats(len + 1, index);
-          address = txn.addr + 48'(first * 32);
-          tag = txn.packets == 1 ? txn.tag : $sformatf("%s packet %0d", txn.tag, index);
-          if (dx == tx && dy == ty) begin
-            logic [255:0] data[$];
-            logic [31:0] strb[$];
-            for (int beat = 0; beat < beats; beat++) begin
-              data.push_back(txn.data[first + beat]);
-              strb.push_back(txn.strb[first + beat]);
-            end
-            void'(expect_local_write(address, beats - 1, data, strb, txn, tag));
-            txn.local_expected++;
-          end else begin
-            link_packet packet;
-            packet = ni_packet(head_side(KIND_WRITE, OP_UNICAST, 4'h0, 4'h0, 4'(ty), 4'(tx), 4'(dy), 4'(dx)), address, beats - 1, id, txn.data, txn.strb, first, 0);
-            packet.tag = tag;
-            expect_packet(unicast_port(tx, ty, dx, dy), packet);
-            made_packets.push_back(packet);
-            txn.remote_expected++;
-          end
-          txn_by_addr[address] = txn;
-        end
+        plan_unicast_write(txn, dx, dy);
       end else if (op == OP_MCAST) begin
         int first;
         int packet_index;
@@ -1930,17 +2000,24 @@ module arles_tb;
     endfunction
 
     static function master_txn master_read(input int dx, input int dy, input int len, input logic [3:0] id);
+      return master_read_burst(dx, dy, len, id, BURST_INCR, 0);
+    endfunction
+
+    static function master_txn master_read_burst(input int dx, input int dy, input int len, input logic [3:0] id,
+                                                    input logic [1:0] burst, input int start_beat);
       master_txn txn;
       logic [39:0] offset;
-      offset = next_offset(1);
+      offset = next_offset(1) + 40'(start_beat * 32);
       txn = new();
       txn.is_write = 0;
       txn.addr = tile_address(dx, dy, offset);
       txn.len = len;
       txn.id = id;
+      txn.burst = burst;
       txn.tag = $sformatf("read id %0d of (%0d,%0d) len %0d", id, dx, dy, len);
+      if (burst == BURST_WRAP) txn.tag = $sformatf("WRAP read id %0d of (%0d,%0d), %0d beats from beat %0d", id, dx, dy, len + 1, start_beat);
       for (int beat = 0; beat <= len; beat++) begin
-        txn.read_expected.push_back(initial_data(offset + 40'(beat * 32)));
+        txn.read_expected.push_back(initial_data(beat_address(offset, len, burst, beat)));
       end
       if (dx == tx && dy == ty) begin
         local_read read;
@@ -1949,7 +2026,7 @@ module arles_tb;
         read.tile = txn.addr[47:40];
         read.len = len;
         read.size = 3'd5;
-        read.burst = 2'd1;
+        read.burst = burst;
         read.txn = txn;
         read.tag = txn.tag;
         read_pool.push_back(read);
@@ -1958,7 +2035,7 @@ module arles_tb;
         link_packet packet;
         packet = new();
         packet.flits.push_back(make_flit(1'b0, 1'b1, head_side(KIND_READ, OP_UNICAST, 4'h0, 4'h0, 4'(ty), 4'(tx), 4'(dy), 4'(dx)),
-                                         descriptor(txn.addr, 8'(len), 3'd5, 2'd1, id)));
+                                         descriptor(txn.addr, 8'(len), 3'd5, burst, id)));
         packet.source = PORT_L;
         packet.strict = 0;
         packet.tag = txn.tag;
@@ -1969,6 +2046,22 @@ module arles_tb;
       txn_by_addr[txn.addr] = txn;
       ar_queue.push_back(txn);
       return txn;
+    endfunction
+
+    // INT32 lanes whose order across the flows flips with the beat, with the signed extremes
+    // in lane 6 and values on both sides of zero in lane 7
+    static function logic [255:0] ordered_operand(input int flow, input int beat);
+      logic [255:0] value;
+      for (int lane = 0; lane < 6; lane++) begin
+        logic [31:0] base;
+        logic [31:0] step;
+        base = 32'(lane - 3) * 32'h0123_4567 + 32'(beat);
+        step = 32'h0001_0001 * 32'(lane + 1);
+        value[lane*32 +: 32] = (lane + beat) % 2 == 0 ? base + 32'(flow) * step : base - 32'(flow) * step;
+      end
+      value[6*32 +: 32] = (flow + beat) % 2 == 0 ? 32'h8000_0000 + 32'(flow) : 32'h7FFF_FFFF - 32'(flow);
+      value[7*32 +: 32] = (flow + beat) % 2 == 0 ? -32'(flow + 1) : 32'(flow + 1);
+      return value;
     endfunction
 
     static function logic [255:0] operand(input logic [3:0] op);
@@ -2014,10 +2107,21 @@ module arles_tb;
       job.tag = $sformatf("reduction op %0d root (%0d,%0d) inputs %05b", op, root_x, root_y, job.expect_set);
       flows = 0;
       first = -1;
+
+      // Fill each input's contributions in a plain queue and copy it whole. Verilator 5.046
+      // carries elements from one queue to the next when push_back indexes an unpacked array
+      // of queues with a loop variable, which gave every input the same values.
       for (int p = 0; p < 5; p++) begin
         if (job.expect_set[p]) begin
+          logic [255:0] values[$];
+          values.delete();
+          for (int beat = 0; beat < beats; beat++) values.push_back(ordered_lanes ? ordered_operand(flows, beat) : operand(op));
+          job.contribution[p] = values;
+          if (job.contribution[p].size() != beats) fail($sformatf("bench: input %s holds %0d contributions of %0d", port_name(p), job.contribution[p].size(), beats));
+          if (first >= 0 && op != OP_BARRIER && job.contribution[p] == job.contribution[first]) begin
+            fail($sformatf("bench: inputs %s and %s contribute the same values, so the merge is not checked", port_name(first), port_name(p)));
+          end
           flows++;
-          for (int beat = 0; beat < beats; beat++) job.contribution[p].push_back(operand(op));
           if (first < 0) first = p;
         end
       end
@@ -2291,6 +2395,8 @@ module arles_tb;
     notes = 0;
     decerr_count = 0;
     packets_since_release = 0;
+    error_packet_mask = 0;
+    ordered_lanes = 0;
     release_bound = 1;
     cycle = 0;
     group_next = 0;

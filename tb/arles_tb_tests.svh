@@ -318,6 +318,109 @@
       end
       progress("arbitration: read responses from every link and from this tile into the local output");
       responses_into_tile(6);
+      for (int o = 0; o < 4; o++) begin
+        for (int vc = 0; vc < 2; vc++) grant_order(o, vc, 10, 1);
+        grant_order(o, 0, 6, 3);
+      end
+      progress("arbitration: every ordered pair of links at every link output, the last winner goes last");
+      for (int o = 0; o < 4; o++) begin
+        for (int last = 0; last < 4; last++) begin
+          for (int other = 0; other < 4; other++) begin
+            if (other != last) last_winner_last(o, last, other);
+          end
+        end
+      end
+    endtask
+
+    // One packet from link last alone, then two each from last and other in the same cycle.
+    // Round robin ranks the last winner lowest, so other goes first and the two alternate.
+    static task last_winner_last(input int out_port, input int last, input int other);
+      link_packet first;
+      link_packet pair[$];
+      string label;
+      string text;
+      label = $sformatf("%s after %s at %s", port_name(other), port_name(last), port_name(out_port));
+      void'(transit(last, out_port, 0, 1, 0));
+      first = pool[out_port][0][pool[out_port][0].size() - 1];
+      send_packet(last, first);
+      wait_quiet(200, {label, ", first packet"});
+      link_hold[last] = 1;
+      link_hold[other] = 1;
+      for (int k = 0; k < 4; k++) begin
+        link_packet packet;
+        void'(transit(k % 2 == 0 ? other : last, out_port, 0, 1, 0));
+        packet = pool[out_port][0][pool[out_port][0].size() - 1];
+        send_packet(k % 2 == 0 ? other : last, packet);
+        pair.push_back(packet);
+      end
+      @(negedge clk_core);
+      link_hold[last] = 0;
+      link_hold[other] = 0;
+      wait_quiet(200, label);
+      foreach (pair[k]) begin
+        if (!pair[k].done) return;
+      end
+      text = $sformatf("%0d %0d %0d %0d", pair[0].first_cycle, pair[1].first_cycle, pair[2].first_cycle, pair[3].first_cycle);
+      if (!(pair[0].first_cycle < pair[1].first_cycle && pair[1].first_cycle < pair[2].first_cycle && pair[2].first_cycle < pair[3].first_cycle)) begin
+        fail($sformatf("%s: heads of %s, %s, %s, %s left at cycles %s, expected %s first and the two alternating (round robin per output among the heads)",
+             label, port_name(other), port_name(last), port_name(other), port_name(last), text, port_name(other)));
+      end
+    endtask
+
+    // Every link backlogged with packets for one output. Round robin among the heads grants
+    // the sources in a fixed rotation, so every window of four consecutive packets at the
+    // output holds each source exactly once.
+    static task grant_order(input int out_port, input int vc, input int packets, input int flits);
+      link_packet contenders[$];
+      int sources[$];
+      link_packet ordered[$];
+      int order[$];
+      string label;
+      string text;
+      int broken;
+      label = $sformatf("grant order at %s VC%0d, %0d-flit packets", port_name(out_port), vc, flits);
+      progress($sformatf("arbitration: %s from all four links, every window of 4 packets holds each link once", label));
+      for (int d = 0; d < 4; d++) link_hold[d] = 1;
+      for (int k = 0; k < packets; k++) begin
+        for (int d = 0; d < 4; d++) begin
+          link_packet packet;
+          void'(transit(d, out_port, vc, flits, 0));
+          packet = pool[out_port][vc][pool[out_port][vc].size() - 1];
+          send_packet(d, packet);
+          contenders.push_back(packet);
+          sources.push_back(d);
+        end
+      end
+      @(negedge clk_core);
+      for (int d = 0; d < 4; d++) link_hold[d] = 0;
+      wait_quiet(2000, label);
+
+      // sort by the cycle in which each head left
+      foreach (contenders[k]) begin
+        int place;
+        if (!contenders[k].done) begin
+          fail($sformatf("%s: packet %0d from %s never left", label, k / 4, port_name(sources[k])));
+          return;
+        end
+        place = 0;
+        while (place < ordered.size() && ordered[place].first_cycle < contenders[k].first_cycle) place++;
+        ordered.insert(place, contenders[k]);
+        order.insert(place, sources[k]);
+      end
+      text = "";
+      foreach (order[k]) text = {text, port_name(order[k])};
+      broken = 0;
+      for (int k = 0; k + 4 <= order.size(); k++) begin
+        bit [3:0] seen;
+        seen = '0;
+        for (int w = k; w < k + 4; w++) seen[order[w]] = 1;
+        if (seen != 4'b1111) begin
+          if (broken == 0) fail($sformatf("%s: packets %0d to %0d left as %s, not one from each link (round robin per output among the heads); order %s",
+                                          label, k, k + 3, text.substr(k, k + 3), text));
+          broken++;
+        end
+      end
+      if (broken == 0) progress($sformatf("%s: order %s", label, text));
     endtask
 
     // ------------------------------------------------------------------
@@ -685,6 +788,33 @@
       end
     endtask
 
+    // INT32 min and max where every lane sees its contributions in both orders, as root with
+    // two and five flows and as a middle router, against the reference model's signed compare
+    static task int_min_max();
+      logic [3:0] ops[2];
+      ops = '{OP_INT_MIN, OP_INT_MAX};
+      fpu_allowed_ops = 4'b0000;
+      ordered_lanes = 1;
+      foreach (ops[i]) begin
+        reduction_job job;
+        progress($sformatf("mixed: op %0d, two flows (W and E) as root, lanes ordered both ways and across the sign", ops[i]));
+        job = make_reduction(ops[i], tx, ty, 4, ty, 2, 0, 4, 4'(i));
+        if (job.expect_set != 5'b01010) fail($sformatf("bench: INT32 two-flow case expects inputs %05b", job.expect_set));
+        inject_reduction(job, 5'b11111);
+        wait_quiet(1000, $sformatf("op %0d two-flow reduction", ops[i]));
+        progress($sformatf("mixed: op %0d, two flows (L and W) through this tile", ops[i]));
+        job = make_reduction(ops[i], tx + 4, ty, tx - 1, ty, 1, 0, 3, 4'(i + 2));
+        if (job.expect_set != 5'b11000) fail($sformatf("bench: INT32 middle-router case expects inputs %05b", job.expect_set));
+        inject_reduction(job, 5'b11111);
+        wait_quiet(1000, $sformatf("op %0d middle-router reduction", ops[i]));
+        progress($sformatf("mixed: op %0d, five flows as root", ops[i]));
+        job = make_reduction(ops[i], tx, ty, 0, 0, 15, 15, 10, 4'(i + 4));
+        inject_reduction(job, 5'b11111);
+        wait_quiet(1500, $sformatf("op %0d five-flow reduction", ops[i]));
+      end
+      ordered_lanes = 0;
+    endtask
+
     // every operation, and INT32 mixed with FP32 in flight together
     static task test_mixed();
       real percent;
@@ -707,6 +837,7 @@
         inject_reduction(job, 5'b11111);
         wait_quiet(1500, $sformatf("op %0d reduction", ops[i]));
       end
+      int_min_max();
       fpu_allowed_ops = 4'b0011;
       test_reduction_arrival();
       fpu_allowed_ops = 4'b1111;
@@ -827,10 +958,41 @@
       wait_cycles(100);
       slave_aw_ready_pct = 100;
       wait_quiet(1500, "releases past the bound");
+      two_beat_release();
       release_bound = 1;
       set_bounds(15, 15);
       mcast_head_rule();
       mcast_starvation();
+    endtask
+
+    // A release from the mesh is written into the cluster as one AW with AWLEN 0 and one W
+    // beat, and a longer one must still give one beat here and be forwarded whole. Which beat
+    // is written and whether STATUS.NI_ERR is set are not specified, and are only reported.
+    static task two_beat_release();
+      link_packet packet;
+      logic [4:0] route;
+      logic [31:0] value;
+      flit_t extra;
+      progress("mcast: a two-beat release from N into this tile, forwarded whole to S and written here as one beat with every strobe");
+      reg_write(REG_STATUS, 32'h0000_0004);
+      packet = link_multicast(PORT_N, OP_RELEASE, tx, 7, 0, 0, 7, 7, BARRIER_BEATS, 4'd3, 0);
+      route = mcast_fork(PORT_N, tx, ty, packet.flits[0].side, bound_x, bound_y);
+      if (route != 5'b10100) fail($sformatf("bench: two-beat release forks to %05b", route));
+      extra = make_flit(1'b1, 1'b1, 32'hFFFF_FFFF, random_data());
+      packet.flits[1].last = 0;
+      packet.flits.push_back(extra);
+      pool[PORT_S][1][pool[PORT_S][1].size() - 1].flits[1].last = 0;
+      pool[PORT_S][1][pool[PORT_S][1].size() - 1].flits.push_back(extra);
+      write_pool[write_pool.size() - 1].payload_note = 1;
+      send_packet(PORT_N, packet);
+      wait_quiet(1000, "two-beat release");
+      wait_cycles(4);
+      reg_read(REG_STATUS, value);
+      progress($sformatf("mcast: STATUS.NI_ERR is %0d after the two-beat release (not fixed by the specification)", value[2]));
+      reg_write(REG_STATUS, 32'h0000_0004);
+      progress("mcast: a one-beat release after it is written in full");
+      void'(link_multicast(PORT_N, OP_RELEASE, tx, 7, 0, 0, 7, 7, BARRIER_BEATS, 4'd4, 1));
+      wait_quiet(1000, "one-beat release after the two-beat one");
     endtask
 
     // A multicast head takes its outputs only with MCAST_HEAD_CREDITS on each mesh target.
@@ -1044,6 +1206,9 @@
 
       write_packets();
       write_waits_for_read();
+      wrap_bursts();
+      worst_response();
+      stray_responses();
 
       progress("axi: reserved AWUSER op answered SLVERR, nothing injected");
       first = master_write(tx + 1, ty, 1, 4'd5, 4'd7, 0, 0);
@@ -1084,6 +1249,140 @@
                packets[i].tag, size, packets[i].flit_cycles[size-1] - packets[i].flit_cycles[0] + 1));
         end
       end
+    endtask
+
+    // a WRAP write packet from a link into this tile
+    static function void link_wrap_write(input int port, input int sx, input int sy, input int beats, input int start_beat, input logic [3:0] id);
+      link_packet packet;
+      local_write write;
+      logic [47:0] address;
+      logic [255:0] data[$];
+      logic [31:0] strb[$];
+      address = tile_address(tx, ty, next_offset(0) + 40'(start_beat * 32));
+      for (int beat = 0; beat < beats; beat++) begin
+        data.push_back(random_data());
+        strb.push_back(32'hFFFF_FFFF);
+      end
+      packet = ni_packet(head_side(KIND_WRITE, OP_UNICAST, 4'h0, 4'h0, 4'(sy), 4'(sx), 4'(ty), 4'(tx)), address, beats - 1, id, data, strb, 0, 0);
+      packet.flits[0].data[60:59] = BURST_WRAP;
+      packet.source = port;
+      packet.strict = 1;
+      packet.tag = $sformatf("WRAP write from (%0d,%0d) into this tile, %0d beats from beat %0d", sx, sy, beats, start_beat);
+      write = expect_local_write(address, beats - 1, data, strb, null, packet.tag);
+      write.burst = BURST_WRAP;
+      expect_b_to(sx, sy, id, RESP_OKAY, packet.tag);
+      send_packet(port, packet);
+    endfunction
+
+    // WRAP bursts of every length from the first beat of the window and from a later one
+    static task wrap_bursts();
+      int lengths[4];
+      int starts[4][2];
+      master_txn txns[$];
+      lengths = '{2, 4, 8, 16};
+      starts = '{'{0, 1}, '{0, 3}, '{0, 5}, '{3, 11}};
+      progress("axi: WRAP writes of 2, 4, 8 and 16 beats to another tile and into this one; up to 8 beats stay one WRAP packet, 16 beats are cut at the wrap point into INCR packets");
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < 2; k++) begin
+          txns.push_back(master_wrap_write(tx + 2, ty + 1, lengths[i], starts[i][k], 4'(2 * i + k)));
+          txns.push_back(master_wrap_write(tx, ty, lengths[i], starts[i][k], 4'(8 + 2 * i + k)));
+        end
+      end
+      txns.push_back(master_wrap_write(tx - 3, ty, 16, 0, 4'd1));
+      txns.push_back(master_wrap_write(tx - 3, ty, 16, 8, 4'd1));
+      txns.push_back(master_wrap_write(tx - 3, ty, 16, 15, 4'd1));
+      wait_quiet(3000, "WRAP writes");
+      progress("axi: WRAP reads of 2, 4, 8 and 16 beats from another tile, from this tile and from a link into this tile, data in wrap order");
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < 2; k++) begin
+          txns.push_back(master_read_burst(tx, ty - 2, lengths[i] - 1, 4'(2 * i + k), BURST_WRAP, starts[i][k]));
+          txns.push_back(master_read_burst(tx, ty, lengths[i] - 1, 4'(8 + 2 * i + k), BURST_WRAP, starts[i][k]));
+          void'(link_read_burst(PORT_W, tx - 1 - k, ty, lengths[i] - 1, 4'(2 * i + k), BURST_WRAP, starts[i][k]));
+        end
+      end
+      for (int i = 0; i < 3; i++) link_wrap_write(PORT_E, tx + 1, ty, lengths[i], lengths[i] - 1, 4'(i));
+      wait_quiet(3000, "WRAP reads");
+      foreach (txns[i]) begin
+        if (!txns[i].finished) fail($sformatf("'%s' did not finish", txns[i].tag));
+      end
+    endtask
+
+    // A burst whose packets are answered OKAY and SLVERR gets one B with the worst response.
+    static task worst_response();
+      master_txn txns[$];
+      progress("axi: bursts whose packets are answered OKAY and SLVERR in either order, one B with SLVERR, then a clean burst of the same ID with OKAY");
+      error_packet_mask = 'b10;
+      txns.push_back(master_write(tx + 3, ty, 15, 4'd1, OP_UNICAST, 0, 0));
+      error_packet_mask = 'b001;
+      txns.push_back(master_write(tx + 3, ty, 23, 4'd1, OP_UNICAST, 0, 0));
+      error_packet_mask = 'b010;
+      txns.push_back(master_wrap_write(tx + 3, ty, 16, 5, 4'd1));
+      error_packet_mask = 0;
+      txns.push_back(master_write(tx + 3, ty, 15, 4'd1, OP_UNICAST, 0, 0));
+      foreach (txns[i]) begin
+        if (txns[i].resp_expected != (i < 3 ? RESP_SLVERR : RESP_OKAY)) fail($sformatf("bench: '%s' expects BRESP %0d", txns[i].tag, txns[i].resp_expected));
+      end
+      wait_quiet(2000, "bursts with mixed packet responses");
+      foreach (txns[i]) begin
+        if (!txns[i].finished) fail($sformatf("'%s' got no B", txns[i].tag));
+      end
+    endtask
+
+    // Responses that no request explains are dropped and set STATUS.NI_ERR.
+    static task stray_responses();
+      slave_burst burst;
+      link_packet packet;
+      logic [31:0] value;
+      reg_write(REG_STATUS, 32'h0000_0005);
+      reg_expect(REG_STATUS, 32'h0, "STATUS before the stray responses");
+
+      progress("axi: a 3-beat and a 1-beat R burst on axi_mst_ with no read outstanding are dropped and set STATUS.NI_ERR");
+      for (int k = 0; k < 2; k++) begin
+        burst = new();
+        burst.addr = tile_address(tx, ty, next_offset(1));
+        burst.len = k == 0 ? 2 : 0;
+        burst.size = 3'd5;
+        burst.burst = BURST_INCR;
+        burst.id = 4'(12 + k);
+        burst.beat = 0;
+        burst.due = cycle;
+        slave_ar.push_back(burst);
+      end
+      wait_quiet(500, "R bursts with no read outstanding");
+      wait_cycles(4);
+      reg_expect(REG_STATUS, 32'h0000_0004, "STATUS after stray R bursts");
+      reg_write(REG_STATUS, 32'h0000_0004);
+      reg_expect(REG_STATUS, 32'h0, "STATUS after clearing NI_ERR");
+      progress("axi: a read from W into this tile after the dropped bursts gets its own data");
+      void'(link_read_to_local(PORT_W, tx - 1, ty, 3, 4'd12));
+      wait_quiet(500, "read after the dropped R bursts");
+
+      progress("axi: a B on axi_mst_ with no write outstanding is dropped and sets STATUS.NI_ERR");
+      burst = new();
+      burst.id = 4'd14;
+      burst.resp = RESP_OKAY;
+      burst.due = cycle;
+      slave_b.push_back(burst);
+      wait_quiet(500, "B with no write outstanding");
+      wait_cycles(4);
+      reg_expect(REG_STATUS, 32'h0000_0004, "STATUS after a stray B");
+      reg_write(REG_STATUS, 32'h0000_0004);
+
+      progress("axi: a 4-beat READ_RESP packet from E with no read of its ID outstanding is dropped whole and sets STATUS.NI_ERR");
+      packet = new();
+      packet.flits.push_back(make_flit(1'b1, 1'b0, head_side(KIND_READ_RESP, OP_UNICAST, 4'h0, 4'h0, 4'(ty), 4'(tx + 1), 4'(ty), 4'(tx)), 256'(4'd9)));
+      for (int beat = 0; beat < 4; beat++) packet.flits.push_back(make_flit(1'b1, beat == 3, 32'(RESP_OKAY), random_data()));
+      packet.tag = "READ_RESP with no read outstanding";
+      send_packet(PORT_E, packet);
+      wait_quiet(500, "READ_RESP with no read outstanding");
+      wait_cycles(4);
+      reg_expect(REG_STATUS, 32'h0000_0004, "STATUS after a stray READ_RESP packet");
+      reg_write(REG_STATUS, 32'h0000_0004);
+      progress("axi: a read of ID 9 from this cluster after the dropped packet gets its own data");
+      void'(master_read(tx + 1, ty, 2, 4'd9));
+      wait_quiet(500, "read after the dropped READ_RESP packet");
+      reg_read(REG_STATUS, value);
+      if (value[2]) fail("STATUS.NI_ERR set again by a read that has its request");
     endtask
 
     // A DMA-style master gives half a burst, then waits for read data before giving the rest.
