@@ -53,16 +53,13 @@ module switch_alloc
   logic [6:0]                     credit_count_next [NUM_PORTS][2];
   logic [1:0]                     credit_add [NUM_PORTS];
   logic [1:0]                     credit_spent [NUM_PORTS];
-  logic [1:0]                     credit_one [NUM_PORTS];
-  logic [1:0]                     credit_two [NUM_PORTS];
   logic [1:0]                     credit_ok [NUM_PORTS];
-  logic [1:0]                     credit_room [NUM_PORTS];
-  logic [1:0]                     credit_room_more [NUM_PORTS];
+  logic [1:0]                     credit_ok_next [NUM_PORTS];
   logic [1:0]                     head_credit_ok [NUM_PORTS];
+  logic [1:0]                     head_credit_ok_next [NUM_PORTS];
 
-  // output VC locks
-  logic [1:0]                     lock_valid [NUM_PORTS];
-  logic [NUM_PORTS-1:0]           lock_owner [NUM_PORTS][2];
+  // output VC locks, as the inputs each one admits
+  logic [NUM_PORTS-1:0]           lock_free [NUM_PORTS][2];
 
   // multicast order
   logic [SLOTS-1:0]              waiting;
@@ -75,8 +72,10 @@ module switch_alloc
   logic [SLOTS-1:0]              older [SLOTS];
   logic [SLOTS-1:0]              reserve_slot;
   logic                          reserve_live;
-  logic                          reserve_armed;
+  logic                          reserve_armed_next;
   logic [1:0]                    reserve_block [NUM_PORTS];
+  logic [1:0]                    reserve_block_next [NUM_PORTS];
+  logic [1:0]                    reserve_active [NUM_PORTS];
   logic [NUM_PORTS-1:0]          designated;
   logic [2:0]                    mcast_pointer;
   logic [2:0]                    mcast_pointer_next;
@@ -88,7 +87,6 @@ module switch_alloc
   logic [1:0]                           body_free [NUM_PORTS][NUM_PORTS];
   logic [1:0]                           head_free [NUM_PORTS][NUM_PORTS];
   logic [1:0]                           mc_head_free [NUM_PORTS][NUM_PORTS];
-  logic [1:0]                           lock_free [NUM_PORTS][NUM_PORTS];
   logic [1:0]                           reserved_away [NUM_PORTS][NUM_PORTS];
   logic [NUM_PORTS-1:0]                 usable [NUM_PORTS];
   logic [NUM_PORTS-1:0]                 uni_request [NUM_PORTS];
@@ -126,20 +124,27 @@ module switch_alloc
   end
 
   // count credits per output and VC
+  // A grant is subtracted from the count one cycle late. The credit flags are registered with
+  // that grant already taken off, so the allocation reads them straight from flops.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < 2; v++) begin
         credit_add[o][v] = (o == PORT_L) ? ej_credit[v] : credit_return[o % 4][v];
         credit_count_next[o][v] = credit_count[o][v] + 7'(credit_add[o][v]) - 7'(credit_spent[o][v]);
-        // A grant is subtracted one cycle late, so the last cycle's grant is still pending here.
-        credit_ok[o][v] = credit_spent[o][v] ? credit_two[o][v] : credit_one[o][v];
+        if (out_spend[o][v]) begin
+          credit_ok_next[o][v] = credit_count_next[o][v] > 7'd1;
+        end else begin
+          credit_ok_next[o][v] = credit_count_next[o][v] != 7'd0;
+        end
         // A multicast head needs room for a whole write packet and one spare credit on every mesh
         // output. It then never waits for credits inside a packet, so it never holds an output-VC lock
         // that a blocked packet ahead of its own flits needs. The ejection buffer drains to the cluster.
         if (o == PORT_L) begin
-          head_credit_ok[o][v] = credit_ok[o][v];
+          head_credit_ok_next[o][v] = credit_ok_next[o][v];
+        end else if (out_spend[o][v]) begin
+          head_credit_ok_next[o][v] = credit_count_next[o][v] > 7'(MCAST_HEAD_CREDITS);
         end else begin
-          head_credit_ok[o][v] = credit_spent[o][v] ? credit_room_more[o][v] : credit_room[o][v];
+          head_credit_ok_next[o][v] = credit_count_next[o][v] >= 7'(MCAST_HEAD_CREDITS);
         end
       end
     end
@@ -150,17 +155,13 @@ module switch_alloc
       for (int v = 0; v < 2; v++) begin
         if (!rst_n) begin
           credit_count[o][v] <= (o == PORT_L) ? 7'(EJECT_DEPTH) : 7'(LINK_CREDITS);
-          credit_one[o][v] <= 1'b1;
-          credit_two[o][v] <= 1'b1;
-          credit_room[o][v] <= 1'b1;
-          credit_room_more[o][v] <= 1'b1;
+          credit_ok[o][v] <= 1'b1;
+          head_credit_ok[o][v] <= 1'b1;
           credit_spent[o][v] <= 1'b0;
         end else begin
           credit_count[o][v] <= credit_count_next[o][v];
-          credit_one[o][v] <= credit_count_next[o][v] != 7'd0;
-          credit_two[o][v] <= credit_count_next[o][v] > 7'd1;
-          credit_room[o][v] <= credit_count_next[o][v] >= 7'(MCAST_HEAD_CREDITS);
-          credit_room_more[o][v] <= credit_count_next[o][v] > 7'(MCAST_HEAD_CREDITS);
+          credit_ok[o][v] <= credit_ok_next[o][v];
+          head_credit_ok[o][v] <= head_credit_ok_next[o][v];
           credit_spent[o][v] <= out_spend[o][v];
         end
       end
@@ -246,12 +247,16 @@ module switch_alloc
   // reserved output.
   // A head that also waits for credits must not keep other heads off, because those heads can
   // carry the flits that return its credits through a neighbor (two routers then wait on each other).
+  // The check is made on the next state and registered per reserved output VC.
   always_comb begin
-    reserve_armed = 1'b1;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      reserve_block_next[o] = reserve_live ? reserve_block[o] : load_block[o];
+    end
+    reserve_armed_next = 1'b1;
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < 2; v++) begin
-        if (reserve_block[o][v] && !head_credit_ok[o][v]) begin
-          reserve_armed = 1'b0;
+        if (reserve_block_next[o][v] && !head_credit_ok_next[o][v]) begin
+          reserve_armed_next = 1'b0;
         end
       end
     end
@@ -263,11 +268,10 @@ module switch_alloc
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         for (int v = 0; v < 2; v++) begin
-          lock_free[i][o][v] = !lock_valid[o][v] || lock_owner[o][v][i];
-          reserved_away[i][o][v] = reserve_armed && reserve_block[o][v] && !reserve_slot[2 * i + v];
-          body_free[i][o][v] = credit_ok[o][v] && lock_free[i][o][v];
+          reserved_away[i][o][v] = reserve_active[o][v] && !reserve_slot[2 * i + v];
+          body_free[i][o][v] = credit_ok[o][v] && lock_free[o][v][i];
           head_free[i][o][v] = body_free[i][o][v] && !reserved_away[i][o][v];
-          mc_head_free[i][o][v] = head_credit_ok[o][v] && lock_free[i][o][v] && !reserved_away[i][o][v];
+          mc_head_free[i][o][v] = head_credit_ok[o][v] && lock_free[o][v][i] && !reserved_away[i][o][v];
         end
         if (!off_head[i]) begin
           usable[i][o] = body_free[i][o][off_vc[i]];
@@ -359,17 +363,16 @@ module switch_alloc
     end
   end
 
+  // A locked output VC admits only its owner, and a free one every input.
   always_ff @(posedge clk) begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < 2; v++) begin
         if (!rst_n) begin
-          lock_valid[o][v] <= 1'b0;
-          lock_owner[o][v] <= '0;
+          lock_free[o][v] <= '1;
         end else if (lock_set[o][v]) begin
-          lock_valid[o][v] <= 1'b1;
-          lock_owner[o][v] <= out_grant[o];
+          lock_free[o][v] <= out_grant[o];
         end else if (lock_clear[o][v]) begin
-          lock_valid[o][v] <= 1'b0;
+          lock_free[o][v] <= '1;
         end
       end
     end
@@ -398,11 +401,11 @@ module switch_alloc
       if (!rst_n) begin
         uni_pointer[o] <= '0;
         reserve_block[o] <= '0;
+        reserve_active[o] <= '0;
       end else begin
         uni_pointer[o] <= uni_pointer_next[o];
-        if (!reserve_live) begin
-          reserve_block[o] <= load_block[o];
-        end
+        reserve_block[o] <= reserve_block_next[o];
+        reserve_active[o] <= reserve_block_next[o] & {2{reserve_armed_next}};
       end
     end
     if (!rst_n) begin
