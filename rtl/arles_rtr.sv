@@ -170,9 +170,10 @@ module arles_rtr
   logic [NUM_PORTS-1:0]            off_last;
   logic [NUM_PORTS-1:0][4:0]       off_route;
   logic [NUM_PORTS-1:0]            off_reduce;
-  logic [NUM_PORTS-1:0][HDR_W-1:0] off_header;
-  logic [NUM_PORTS-1:0][4:0]       off_index;
-  logic [NUM_PORTS-1:0][4:0]       off_expect;
+  logic [3:0][1:0]                 off_next_reduce;
+  logic [3:0][1:0][HDR_W-1:0]      off_next_header;
+  logic [3:0][1:0][4:0]            off_next_index;
+  logic [3:0][1:0][4:0]            off_next_expect;
   logic [NUM_PORTS-1:0]            off_mcast;
   logic [NUM_PORTS-1:0]            sa_gnt;
   logic [NUM_PORTS-1:0]            red_gnt;
@@ -186,10 +187,11 @@ module arles_rtr
   // reduction side of the inputs, slot 4 from the local pick lane
   logic                            pick_valid;
   logic                            pick_last;
+  logic [HDR_W-1:0]                pick_header;
+  logic [4:0]                      pick_index;
+  logic [4:0]                      pick_expect;
   logic                            pick_rd_valid;
   flit_t                           pick_rd_flit;
-  logic [NUM_PORTS-1:0]            red_off_valid;
-  logic [NUM_PORTS-1:0]            red_off_reduce;
   logic [NUM_PORTS-1:0]            red_off_last;
   logic [NUM_PORTS-1:0]            red_rd_valid;
   flit_t [NUM_PORTS-1:0]           red_rd_flit;
@@ -270,128 +272,132 @@ module arles_rtr
   input_queue #(
     .PORT(PORT_N)
   ) u_in_n (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .tile_x    (tile_x_q),
-    .tile_y    (tile_y_q),
-    .bound_x   (bound_x),
-    .bound_y   (bound_y),
-    .in_valid  (link_n_in_valid),
-    .in_vc     (link_n_in_vc),
-    .in_last   (link_n_in_last),
-    .in_side   (link_n_in_side),
-    .in_data   (link_n_in_data),
-    .out_credit(link_n_out_credit),
-    .off_valid (off_valid[PORT_N]),
-    .off_vc    (off_vc[PORT_N]),
-    .off_head  (off_head[PORT_N]),
-    .off_last  (off_last[PORT_N]),
-    .off_route (off_route[PORT_N]),
-    .off_reduce(off_reduce[PORT_N]),
-    .off_header(off_header[PORT_N]),
-    .off_index (off_index[PORT_N]),
-    .off_expect(off_expect[PORT_N]),
-    .off_mcast (off_mcast[PORT_N]),
-    .gnt       (gnt[PORT_N]),
-    .rd_valid  (rd_valid[PORT_N]),
-    .rd_flit   (rd_flit[PORT_N])
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .tile_x         (tile_x_q),
+    .tile_y         (tile_y_q),
+    .bound_x        (bound_x),
+    .bound_y        (bound_y),
+    .in_valid       (link_n_in_valid),
+    .in_vc          (link_n_in_vc),
+    .in_last        (link_n_in_last),
+    .in_side        (link_n_in_side),
+    .in_data        (link_n_in_data),
+    .out_credit     (link_n_out_credit),
+    .off_valid      (off_valid[PORT_N]),
+    .off_vc         (off_vc[PORT_N]),
+    .off_head       (off_head[PORT_N]),
+    .off_last       (off_last[PORT_N]),
+    .off_route      (off_route[PORT_N]),
+    .off_reduce     (off_reduce[PORT_N]),
+    .off_next_reduce(off_next_reduce[PORT_N]),
+    .off_next_header(off_next_header[PORT_N]),
+    .off_next_index (off_next_index[PORT_N]),
+    .off_next_expect(off_next_expect[PORT_N]),
+    .off_mcast      (off_mcast[PORT_N]),
+    .gnt            (gnt[PORT_N]),
+    .rd_valid       (rd_valid[PORT_N]),
+    .rd_flit        (rd_flit[PORT_N])
   );
 
   // Queue east input
   input_queue #(
     .PORT(PORT_E)
   ) u_in_e (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .tile_x    (tile_x_q),
-    .tile_y    (tile_y_q),
-    .bound_x   (bound_x),
-    .bound_y   (bound_y),
-    .in_valid  (link_e_in_valid),
-    .in_vc     (link_e_in_vc),
-    .in_last   (link_e_in_last),
-    .in_side   (link_e_in_side),
-    .in_data   (link_e_in_data),
-    .out_credit(link_e_out_credit),
-    .off_valid (off_valid[PORT_E]),
-    .off_vc    (off_vc[PORT_E]),
-    .off_head  (off_head[PORT_E]),
-    .off_last  (off_last[PORT_E]),
-    .off_route (off_route[PORT_E]),
-    .off_reduce(off_reduce[PORT_E]),
-    .off_header(off_header[PORT_E]),
-    .off_index (off_index[PORT_E]),
-    .off_expect(off_expect[PORT_E]),
-    .off_mcast (off_mcast[PORT_E]),
-    .gnt       (gnt[PORT_E]),
-    .rd_valid  (rd_valid[PORT_E]),
-    .rd_flit   (rd_flit[PORT_E])
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .tile_x         (tile_x_q),
+    .tile_y         (tile_y_q),
+    .bound_x        (bound_x),
+    .bound_y        (bound_y),
+    .in_valid       (link_e_in_valid),
+    .in_vc          (link_e_in_vc),
+    .in_last        (link_e_in_last),
+    .in_side        (link_e_in_side),
+    .in_data        (link_e_in_data),
+    .out_credit     (link_e_out_credit),
+    .off_valid      (off_valid[PORT_E]),
+    .off_vc         (off_vc[PORT_E]),
+    .off_head       (off_head[PORT_E]),
+    .off_last       (off_last[PORT_E]),
+    .off_route      (off_route[PORT_E]),
+    .off_reduce     (off_reduce[PORT_E]),
+    .off_next_reduce(off_next_reduce[PORT_E]),
+    .off_next_header(off_next_header[PORT_E]),
+    .off_next_index (off_next_index[PORT_E]),
+    .off_next_expect(off_next_expect[PORT_E]),
+    .off_mcast      (off_mcast[PORT_E]),
+    .gnt            (gnt[PORT_E]),
+    .rd_valid       (rd_valid[PORT_E]),
+    .rd_flit        (rd_flit[PORT_E])
   );
 
   // Queue south input
   input_queue #(
     .PORT(PORT_S)
   ) u_in_s (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .tile_x    (tile_x_q),
-    .tile_y    (tile_y_q),
-    .bound_x   (bound_x),
-    .bound_y   (bound_y),
-    .in_valid  (link_s_in_valid),
-    .in_vc     (link_s_in_vc),
-    .in_last   (link_s_in_last),
-    .in_side   (link_s_in_side),
-    .in_data   (link_s_in_data),
-    .out_credit(link_s_out_credit),
-    .off_valid (off_valid[PORT_S]),
-    .off_vc    (off_vc[PORT_S]),
-    .off_head  (off_head[PORT_S]),
-    .off_last  (off_last[PORT_S]),
-    .off_route (off_route[PORT_S]),
-    .off_reduce(off_reduce[PORT_S]),
-    .off_header(off_header[PORT_S]),
-    .off_index (off_index[PORT_S]),
-    .off_expect(off_expect[PORT_S]),
-    .off_mcast (off_mcast[PORT_S]),
-    .gnt       (gnt[PORT_S]),
-    .rd_valid  (rd_valid[PORT_S]),
-    .rd_flit   (rd_flit[PORT_S])
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .tile_x         (tile_x_q),
+    .tile_y         (tile_y_q),
+    .bound_x        (bound_x),
+    .bound_y        (bound_y),
+    .in_valid       (link_s_in_valid),
+    .in_vc          (link_s_in_vc),
+    .in_last        (link_s_in_last),
+    .in_side        (link_s_in_side),
+    .in_data        (link_s_in_data),
+    .out_credit     (link_s_out_credit),
+    .off_valid      (off_valid[PORT_S]),
+    .off_vc         (off_vc[PORT_S]),
+    .off_head       (off_head[PORT_S]),
+    .off_last       (off_last[PORT_S]),
+    .off_route      (off_route[PORT_S]),
+    .off_reduce     (off_reduce[PORT_S]),
+    .off_next_reduce(off_next_reduce[PORT_S]),
+    .off_next_header(off_next_header[PORT_S]),
+    .off_next_index (off_next_index[PORT_S]),
+    .off_next_expect(off_next_expect[PORT_S]),
+    .off_mcast      (off_mcast[PORT_S]),
+    .gnt            (gnt[PORT_S]),
+    .rd_valid       (rd_valid[PORT_S]),
+    .rd_flit        (rd_flit[PORT_S])
   );
 
   // Queue west input
   input_queue #(
     .PORT(PORT_W)
   ) u_in_w (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .tile_x    (tile_x_q),
-    .tile_y    (tile_y_q),
-    .bound_x   (bound_x),
-    .bound_y   (bound_y),
-    .in_valid  (link_w_in_valid),
-    .in_vc     (link_w_in_vc),
-    .in_last   (link_w_in_last),
-    .in_side   (link_w_in_side),
-    .in_data   (link_w_in_data),
-    .out_credit(link_w_out_credit),
-    .off_valid (off_valid[PORT_W]),
-    .off_vc    (off_vc[PORT_W]),
-    .off_head  (off_head[PORT_W]),
-    .off_last  (off_last[PORT_W]),
-    .off_route (off_route[PORT_W]),
-    .off_reduce(off_reduce[PORT_W]),
-    .off_header(off_header[PORT_W]),
-    .off_index (off_index[PORT_W]),
-    .off_expect(off_expect[PORT_W]),
-    .off_mcast (off_mcast[PORT_W]),
-    .gnt       (gnt[PORT_W]),
-    .rd_valid  (rd_valid[PORT_W]),
-    .rd_flit   (rd_flit[PORT_W])
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .tile_x         (tile_x_q),
+    .tile_y         (tile_y_q),
+    .bound_x        (bound_x),
+    .bound_y        (bound_y),
+    .in_valid       (link_w_in_valid),
+    .in_vc          (link_w_in_vc),
+    .in_last        (link_w_in_last),
+    .in_side        (link_w_in_side),
+    .in_data        (link_w_in_data),
+    .out_credit     (link_w_out_credit),
+    .off_valid      (off_valid[PORT_W]),
+    .off_vc         (off_vc[PORT_W]),
+    .off_head       (off_head[PORT_W]),
+    .off_last       (off_last[PORT_W]),
+    .off_route      (off_route[PORT_W]),
+    .off_reduce     (off_reduce[PORT_W]),
+    .off_next_reduce(off_next_reduce[PORT_W]),
+    .off_next_header(off_next_header[PORT_W]),
+    .off_next_index (off_next_index[PORT_W]),
+    .off_next_expect(off_next_expect[PORT_W]),
+    .off_mcast      (off_mcast[PORT_W]),
+    .gnt            (gnt[PORT_W]),
+    .rd_valid       (rd_valid[PORT_W]),
+    .rd_flit        (rd_flit[PORT_W])
   );
 
   // Merge local sources
@@ -421,9 +427,9 @@ module arles_rtr
     .xbar_gnt       (sa_gnt[PORT_L]),
     .pick_off_valid (pick_valid),
     .pick_off_last  (pick_last),
-    .pick_off_header(off_header[PORT_L]),
-    .pick_off_index (off_index[PORT_L]),
-    .pick_off_expect(off_expect[PORT_L]),
+    .pick_off_header(pick_header),
+    .pick_off_index (pick_index),
+    .pick_off_expect(pick_expect),
     .pick_gnt       (red_gnt[PORT_L]),
     .xbar_rd_valid  (rd_valid[PORT_L]),
     .xbar_rd_flit   (rd_flit[PORT_L]),
@@ -433,8 +439,6 @@ module arles_rtr
 
   // The local crossbar lane carries no contribution, and its pick lane only contributions.
   assign off_reduce[PORT_L] = 1'b0;
-  assign red_off_valid = {pick_valid, off_valid[PORT_W:PORT_N]};
-  assign red_off_reduce = {1'b1, off_reduce[PORT_W:PORT_N]};
   assign red_off_last = {pick_last, off_last[PORT_W:PORT_N]};
   assign red_rd_valid = {pick_rd_valid, rd_valid[PORT_W:PORT_N]};
   assign red_rd_flit = {pick_rd_flit, rd_flit[PORT_W:PORT_N]};
@@ -551,12 +555,16 @@ module arles_rtr
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .off_valid     (red_off_valid),
-    .off_reduce    (red_off_reduce),
     .off_last      (red_off_last),
-    .off_header    (off_header),
-    .off_index     (off_index),
-    .off_expect    (off_expect),
+    .next_reduce   (off_next_reduce),
+    .next_header   (off_next_header),
+    .next_index    (off_next_index),
+    .next_expect   (off_next_expect),
+    .link_gnt      (gnt),
+    .pick_valid    (pick_valid),
+    .pick_header   (pick_header),
+    .pick_index    (pick_index),
+    .pick_expect   (pick_expect),
     .red_gnt       (red_gnt),
     .rd_valid      (red_rd_valid),
     .rd_flit       (red_rd_flit),

@@ -23,9 +23,10 @@ module input_queue #(
   output logic                  off_last,
   output logic [4:0]            off_route,
   output logic                  off_reduce,
-  output logic [27:0]           off_header,
-  output logic [4:0]            off_index,
-  output logic [4:0]            off_expect,
+  output logic [1:0]            off_next_reduce,
+  output logic [1:0][27:0]      off_next_header,
+  output logic [1:0][4:0]       off_next_index,
+  output logic [1:0][4:0]       off_next_expect,
   output logic                  off_mcast,
   input  logic                  gnt,
 
@@ -158,9 +159,9 @@ module input_queue #(
   logic [5:0] write_pointer [2][2];
   logic [5:0] read_pointer  [2][2];
   logic [5:0] occupancy     [2][2];
+  logic [6:0] stored        [2];
   logic       room          [2][2];
   logic       arriving      [2];
-  logic [6:0] held          [2];
   logic       full_next     [2][2];
   logic       one_more      [2];
   logic       two_more      [2];
@@ -169,19 +170,19 @@ module input_queue #(
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       for (int b = 0; b < 2; b++) begin
-        occupancy[v][b] = write_pointer[v][b] - read_pointer[v][b];
         room[v][b] = !occupancy[v][b][5];
       end
     end
   end
 
   // count flits held and credits left per VC
+  // The flits held are the stored ones plus the arriving one, so each limit is checked on the
+  // stored count alone, one lower when a flit arrives.
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       arriving[v] = link_valid && link_vc == 1'(v);
-      held[v] = 7'(occupancy[v][0]) + 7'(occupancy[v][1]) + 7'(arriving[v]);
-      one_more[v] = held[v] <= 7'd63;
-      two_more[v] = held[v] <= 7'd62;
+      one_more[v] = arriving[v] ? stored[v] <= 7'd62 : stored[v] <= 7'd63;
+      two_more[v] = arriving[v] ? stored[v] <= 7'd61 : stored[v] <= 7'd62;
       for (int b = 0; b < 2; b++) begin
         full_next[v][b] = occupancy[v][b][5] || (&occupancy[v][b][4:0] && arriving[v]);
       end
@@ -363,13 +364,29 @@ module input_queue #(
     end
   end
 
+  // Keep each ring's occupancy and each VC's stored count in registers beside the pointers, so
+  // that the bank choice and the offer rules start from flops instead of subtractions.
+  logic [5:0] occupancy_stay [2][2];
+  logic [6:0] stored_stay    [2];
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      stored_stay[v] = stored[v] + 7'(arriving[v]);
+      for (int b = 0; b < 2; b++) begin
+        occupancy_stay[v][b] = occupancy[v][b] + 6'(arriving[v] && link_bank == 1'(b));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int v = 0; v < 2; v++) begin
+        stored[v] <= '0;
         for (int b = 0; b < 2; b++) begin
           write_pointer[v][b] <= '0;
           read_pointer[v][b] <= '0;
           read_pointer_ahead[v][b] <= 6'd1;
+          occupancy[v][b] <= '0;
         end
       end
     end else begin
@@ -377,9 +394,23 @@ module input_queue #(
         write_pointer[link_vc][link_bank] <= write_pointer[link_vc][link_bank] + 6'd1;
       end
       for (int v = 0; v < 2; v++) begin
+        stored[v] <= pop[v] ? stored_stay[v] - 7'd1 : stored_stay[v];
         for (int b = 0; b < 2; b++) begin
           read_pointer[v][b] <= read_advance[v][b] ? read_pointer_ahead[v][b] : read_pointer[v][b];
           read_pointer_ahead[v][b] <= read_advance[v][b] ? read_pointer[v][b] + 6'd2 : read_pointer_ahead[v][b];
+          occupancy[v][b] <= read_advance[v][b] ? occupancy_stay[v][b] - 6'd1 : occupancy_stay[v][b];
+        end
+      end
+    end
+  end
+
+  // check the counts against the pointers
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int v = 0; v < 2; v++) begin
+        assert (stored[v] == 7'(occupancy[v][0]) + 7'(occupancy[v][1]));
+        for (int b = 0; b < 2; b++) begin
+          assert (occupancy[v][b] == 6'(write_pointer[v][b] - read_pointer[v][b]));
         end
       end
     end
@@ -510,7 +541,6 @@ module input_queue #(
   descriptor_t choice_entry   [2];
   logic [27:0] choice_header  [2];
   logic        choice_fetch   [2];
-  logic [31:0] offer_side;
 
   // Keep a bank unread while a staged flit waits for it, and avoid a second
   // read in a row of a bank when two arrivals could both need it.
@@ -599,12 +629,30 @@ module input_queue #(
     off_last <= gnt ? choice_entry[1].last : choice_entry[0].last;
     off_route <= gnt ? choice_entry[1].route : choice_entry[0].route;
     off_reduce <= gnt ? choice_entry[1].reduce : choice_entry[0].reduce;
-    off_index <= gnt ? choice_entry[1].index : choice_entry[0].index;
-    off_expect <= gnt ? choice_entry[1].expected : choice_entry[0].expected;
     off_mcast <= gnt ? choice_entry[1].mcast : choice_entry[0].mcast;
     offer_bank <= gnt ? choice_entry[1].bank : choice_entry[0].bank;
-    offer_side <= gnt ? choice_entry[1].side : choice_entry[0].side;
-    off_header <= gnt ? choice_header[1] : choice_header[0];
+  end
+
+  // reduction fields of the next offer for either grant
+  // The reduction table keeps its own offer registers for these, loaded by the same grant.
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      off_next_reduce[g] = choice_any[g] && choice_entry[g].reduce;
+      off_next_header[g] = choice_header[g];
+      off_next_index[g] = choice_entry[g].index;
+      off_next_expect[g] = choice_entry[g].expected;
+    end
+  end
+
+  // An offered flit always sits in the first header register of its VC, so its side band is
+  // read from there and needs no copy loaded by the grant.
+  always_ff @(posedge clk) begin
+    if (rst_n && off_valid) begin
+      assert (entry_valid[off_vc][0]);
+      assert (entry[off_vc][0].bank == offer_bank);
+      assert (entry[off_vc][0].last == off_last);
+      assert (entry[off_vc][0].head == off_head);
+    end
   end
 
   // read address stage
@@ -626,7 +674,7 @@ module input_queue #(
     read1_last <= off_last;
     read1_bank <= offer_bank;
     read1_row <= {off_vc, read_pointer[off_vc][offer_bank][4:0]};
-    read1_side <= offer_side;
+    read1_side <= entry[off_vc][0].side;
     read2_vc <= read1_vc;
     read2_last <= read1_last;
     read2_bank <= read1_bank;

@@ -6,12 +6,16 @@ module red_table
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [4:0]            off_valid,
-  input  logic [4:0]            off_reduce,
   input  logic [4:0]            off_last,
-  input  logic [4:0][HDR_W-1:0] off_header,
-  input  logic [4:0][4:0]       off_index,
-  input  logic [4:0][4:0]       off_expect,
+  input  logic [3:0][1:0]       next_reduce,
+  input  logic [3:0][1:0][HDR_W-1:0] next_header,
+  input  logic [3:0][1:0][4:0]  next_index,
+  input  logic [3:0][1:0][4:0]  next_expect,
+  input  logic [3:0]            link_gnt,
+  input  logic                  pick_valid,
+  input  logic [HDR_W-1:0]      pick_header,
+  input  logic [4:0]            pick_index,
+  input  logic [4:0]            pick_expect,
   output logic [4:0]            red_gnt,
   input  logic                  result_space,
   input  logic                  write_valid,
@@ -161,6 +165,42 @@ module red_table
   logic [4:0]       lookup_waiting;
   logic [4:0][4:0]  head_same;
 
+  // offer registers of the link inputs
+  // The pick reads the link inputs' offers from these registers beside it, not from the queues
+  // across the core. Each input's grant loads them from its two next offers, exactly as it
+  // loads the queue's own offer registers.
+  logic [3:0]            link_offered;
+  logic [3:0][HDR_W-1:0] link_header;
+  logic [3:0][4:0]       link_index;
+  logic [3:0][4:0]       link_expect;
+  logic [3:0]            link_head;
+  logic [4:0][HDR_W-1:0] off_header;
+  logic [4:0][4:0]       off_index;
+  logic [4:0][4:0]       off_expect;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_offered <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        link_offered[i] <= link_gnt[i] ? next_reduce[i][1] : next_reduce[i][0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      link_header[i] <= link_gnt[i] ? next_header[i][1] : next_header[i][0];
+      link_index[i] <= link_gnt[i] ? next_index[i][1] : next_index[i][0];
+      link_expect[i] <= link_gnt[i] ? next_expect[i][1] : next_expect[i][0];
+      link_head[i] <= link_gnt[i] ? next_index[i][1] == 5'd0 : next_index[i][0] == 5'd0;
+    end
+  end
+
+  assign off_header = {pick_header, link_header};
+  assign off_index = {pick_index, link_index};
+  assign off_expect = {pick_expect, link_expect};
+
   // offers against trackers
   // A valid tracker always matches the next reduction offer of its input, because it is
   // cleared on the last flit, so the offered index is not compared in the pick.
@@ -176,10 +216,11 @@ module red_table
   logic [4:0][4:0]         same_pointer;
   logic [4:0][4:0]         same_previous;
 
+  assign offered = {pick_valid, link_offered};
+  assign offer_head = {pick_index == 5'd0, link_head};
+
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      offered[i] = off_valid[i] & off_reduce[i];
-      offer_head[i] = off_index[i] == 5'd0;
       tracked[i] = offered[i] & track_valid[i];
       partial_request[i] = tracked[i] & track_found[i] & track_ready[i];
       pending[i] = tracked[i] & ~track_found[i];
@@ -196,14 +237,68 @@ module red_table
     end
   end
 
+  // compare the next headers of each link input pair for all four grant outcomes
+  // All four results are registered, and the two grants, registered beside them, select one
+  // in the pick cycle. A select ahead of the registers lets synthesis move the grants in
+  // front of the compare. The local pick lane offers no next header, so its pairs are still
+  // compared in the pick cycle.
+  localparam int PAIRS = 6;
+  localparam int PAIR_FIRST [PAIRS] = '{0, 0, 0, 1, 1, 2};
+  localparam int PAIR_SECOND [PAIRS] = '{1, 2, 3, 2, 3, 3};
+
+  logic [PAIRS-1:0][1:0][1:0] next_equal;
+  logic [PAIRS-1:0][1:0][1:0] outcome_equal;
+  logic [3:0]                 link_granted;
+  logic [PAIRS-1:0]           link_equal;
+  logic [3:0]                 pick_equal;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int a = 0; a < 2; a++) begin
+        for (int b = 0; b < 2; b++) begin
+          next_equal[p][a][b] = next_header[PAIR_FIRST[p]][a] == next_header[PAIR_SECOND[p]][b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    outcome_equal <= next_equal;
+    link_granted <= link_gnt;
+  end
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      link_equal[p] = outcome_equal[p][link_granted[PAIR_FIRST[p]]][link_granted[PAIR_SECOND[p]]];
+    end
+  end
+
+  // check each selected compare against the headers registered with it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        assert (link_equal[p] === (link_header[PAIR_FIRST[p]] == link_header[PAIR_SECOND[p]]));
+      end
+    end
+  end
+
   // offered headers compared in pairs
   logic [4:0][4:0] header_equal;
 
   always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      pick_equal[i] = link_header[i] == pick_header;
+    end
     for (int i = 0; i < 5; i++) begin
-      for (int j = 0; j < 5; j++) begin
-        header_equal[i][j] = off_header[i] == off_header[j];
-      end
+      header_equal[i][i] = 1'b1;
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      header_equal[PAIR_FIRST[p]][PAIR_SECOND[p]] = link_equal[p];
+      header_equal[PAIR_SECOND[p]][PAIR_FIRST[p]] = link_equal[p];
+    end
+    for (int i = 0; i < 4; i++) begin
+      header_equal[i][4] = pick_equal[i];
+      header_equal[4][i] = pick_equal[i];
     end
   end
 
