@@ -797,6 +797,10 @@ Where requests meet
        already on W. A read
        head that meets a release head in the same cycle waits until the
        release has taken AW.
+   * - barrier release, B response and read response at the NI's response
+       injection
+     - A release from this tile's root goes first. B and read-response
+       packets offered together take turns, one packet each.
    * - AXI4-Lite write to a counter in the cycle of an increment
      - The written bytes are loaded, and that cycle's increment is lost.
    * - ``STATUS`` set and write-1-to-clear in the same cycle

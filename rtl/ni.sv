@@ -197,7 +197,8 @@ module ni
   logic r_last;
 
   ni_in_fifo #(
-    .WIDTH(263)
+    .WIDTH(263),
+    .KEY_WIDTH(4)
   ) u_r_buffer (
     .clk(clk),
     .rst_n(rst_n),
@@ -224,6 +225,7 @@ module ni
   ni_eject_queue #(
     .WIDTH(288),
     .DEPTH(EJECT_DEPTH),
+    .KEY_WIDTH(8),
     .BYPASS(1'b1)
   ) u_eject_request (
     .clk(clk),
@@ -264,7 +266,8 @@ module ni
 
   assign response_pop = response_read_pop || response_release_pop;
 
-  // heads keep only their decoded kind, bodies their R status
+  // Heads keep only their decoded kind, bodies their R status. The kind, the
+  // status and the B fields lead, so that the queue reads them as its key.
   logic [3:0] eject_kind;
   assign eject_kind[0] = ej_flit.side[31:28] == KIND_WRITE_RESP;
   assign eject_kind[1] = ej_flit.side[31:28] == KIND_READ_RESP;
@@ -273,14 +276,15 @@ module ni
 
   ni_eject_queue #(
     .WIDTH(262),
-    .DEPTH(EJECT_DEPTH)
+    .DEPTH(EJECT_DEPTH),
+    .KEY_WIDTH(12)
   ) u_eject_response (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .in_valid(ej_valid && ej_flit.vc),
     .in_last(ej_flit.last),
-    .in_data({eject_kind, ej_flit.side[1:0], ej_flit.data}),
+    .in_data({eject_kind, ej_flit.side[1:0], ej_flit.data[5:0], ej_flit.data[255:6]}),
     .in_bypass(1'b0),
     .in_head(response_arrive_head),
     .has_head(response_has_head),
@@ -288,7 +292,7 @@ module ni
     .out_valid(response_valid),
     .out_head(response_head),
     .out_last(response_last),
-    .out_data({response_is_echo, response_is_release, response_is_r, response_is_b, response_status, response_data}),
+    .out_data({response_is_echo, response_is_release, response_is_r, response_is_b, response_status, response_data[5:0], response_data[255:6]}),
     .out_pop(response_pop)
   );
 
@@ -300,6 +304,8 @@ module ni
   flit_t read_flit;
   logic post_done;
   logic post_busy;
+  logic flit_room;
+  logic read_room;
 
   ni_inject u_inject (
     .clk(clk),
@@ -313,6 +319,8 @@ module ni
     .ni_req_valid(ni_req_valid),
     .ni_req_flit(ni_req_flit),
     .ni_req_ready(ni_req_ready),
+    .flit_room(flit_room),
+    .read_room(read_room),
     .post_done(post_done),
     .post_busy(post_busy)
   );
@@ -355,6 +363,7 @@ module ni
     .w_count(w_count),
     .packet_valid(source_valid[0]),
     .packet_ready(source_ready[0]),
+    .packet_room(flit_room),
     .packet_flit(write_flit),
     .packet_post(write_post),
     .post_done(post_done),
@@ -386,6 +395,7 @@ module ni
     .ar_burst(ar_burst),
     .packet_valid(source_valid[1]),
     .packet_ready(source_ready[1]),
+    .packet_room(read_room),
     .packet_flit(read_flit),
     .rsp_valid(response_valid),
     .rsp_head(response_head),
@@ -416,7 +426,10 @@ module ni
   logic alloc;
   logic alloc_read;
   logic alloc_posted;
-  logic [3:0] alloc_id;
+  logic alloc_arrive;
+  logic [3:0] arrive_id;
+  logic [3:0] queue_id;
+  logic queue_read;
   logic [7:0] alloc_source;
   logic b_hit;
   logic [7:0] b_source;
@@ -461,7 +474,10 @@ module ni
     .alloc(alloc),
     .alloc_read(alloc_read),
     .alloc_posted(alloc_posted),
-    .alloc_id(alloc_id),
+    .alloc_arrive(alloc_arrive),
+    .arrive_id(arrive_id),
+    .queue_id(queue_id),
+    .queue_read(queue_read),
     .alloc_source(alloc_source),
     .release_valid(release_valid),
     .release_ready(release_ready),
@@ -496,7 +512,10 @@ module ni
     .alloc(alloc),
     .alloc_read(alloc_read),
     .alloc_posted(alloc_posted),
-    .alloc_id(alloc_id),
+    .alloc_arrive(alloc_arrive),
+    .arrive_id(arrive_id),
+    .queue_id(queue_id),
+    .queue_read(queue_read),
     .alloc_source(alloc_source),
     .b_id(b_id),
     .b_hit(b_hit),

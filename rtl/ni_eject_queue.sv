@@ -2,6 +2,7 @@
 module ni_eject_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 6,
+  parameter int KEY_WIDTH = 1,
   parameter bit BYPASS = 1'b0
 ) (
   input  logic             clk,
@@ -26,6 +27,7 @@ module ni_eject_queue #(
   logic [DEPTH-1:0] entry_last;
   logic [DEPTH-1:0] write_onehot;
   logic [DEPTH-1:0] read_onehot;
+  logic [DEPTH-1:0] key_onehot_n;
   logic [DEPTH-1:0] full;
   logic in_packet;
   logic store;
@@ -39,11 +41,13 @@ module ni_eject_queue #(
     if (!rst_n) begin
       write_onehot <= DEPTH'(1);
       read_onehot <= DEPTH'(1);
+      key_onehot_n <= ~DEPTH'(1);
       full <= '0;
       in_packet <= 1'b0;
     end else begin
       if (store) write_onehot <= {write_onehot[DEPTH-2:0], write_onehot[DEPTH-1]};
       if (pop) read_onehot <= {read_onehot[DEPTH-2:0], read_onehot[DEPTH-1]};
+      if (pop) key_onehot_n <= {key_onehot_n[DEPTH-2:0], key_onehot_n[DEPTH-1]};
       full <= (full & ~(pop ? read_onehot : '0)) | (store ? write_onehot : '0);
       if (in_valid) in_packet <= !in_last;
     end
@@ -100,20 +104,26 @@ module ni_eject_queue #(
   end
 
   // read select, one-hot
+  // The flags and the top KEY_WIDTH bits, which steer the reader, go through
+  // their own copy of the read pointer, clear of the wide select's fanout. The
+  // copy is kept inverted so that synthesis does not merge it with read_onehot.
   always_comb begin
     out_data = '0;
     out_head = 1'b0;
     out_last = 1'b0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (read_onehot[slot]) begin
-        out_data = out_data | entry[slot];
+        out_data[WIDTH-KEY_WIDTH-1:0] = out_data[WIDTH-KEY_WIDTH-1:0] | entry[slot][WIDTH-KEY_WIDTH-1:0];
+      end
+      if (!key_onehot_n[slot]) begin
+        out_data[WIDTH-1 -: KEY_WIDTH] = out_data[WIDTH-1 -: KEY_WIDTH] | entry[slot][WIDTH-1 -: KEY_WIDTH];
         out_head = out_head | entry_head[slot];
         out_last = out_last | entry_last[slot];
       end
     end
   end
 
-  assign out_valid = (full & read_onehot) != '0;
+  assign out_valid = (full & ~key_onehot_n) != '0;
   assign in_head = !in_packet;
   assign has_head = (full & entry_head) != '0;
 

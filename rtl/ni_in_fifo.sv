@@ -2,6 +2,7 @@
 module ni_in_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
+  parameter int KEY_WIDTH = 1,
   parameter bit GATED = 1'b1
 ) (
   input  logic             clk,
@@ -73,7 +74,18 @@ module ni_in_fifo #(
   end
 
   if (DEPTH == 2) begin : g_two
-    assign out_data = entry[read_slot];
+    // The top KEY_WIDTH bits, a lookup key, are read through their own copy of
+    // the read slot, clear of the wide select's fanout. The copy is kept
+    // inverted so that synthesis does not merge it with read_slot.
+    logic key_slot_n;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        key_slot_n <= 1'b1;
+      end else if (pop) begin
+        key_slot_n <= !key_slot_n;
+      end
+    end
+    assign out_data = {entry[!key_slot_n][WIDTH-1 -: KEY_WIDTH], entry[read_slot][WIDTH-KEY_WIDTH-1:0]};
   end else begin : g_one
     assign out_data = entry[0];
   end

@@ -18,6 +18,8 @@ module ni_inject
   output flit_t ni_req_flit,
   input  logic  ni_req_ready,
 
+  output logic  flit_room,
+  output logic  read_room,
   output logic  post_done,
   output logic  post_busy
 );
@@ -27,9 +29,11 @@ module ni_inject
   logic owner;
   logic last_grant;
   logic [1:0] grant;
+  logic read_pick;
   logic post_q;
 
   assign load = !ni_req_valid || ni_req_ready;
+  assign flit_room = load;
 
   // round robin at packet boundaries, held by the owner until its last flit
   always_comb begin
@@ -44,6 +48,12 @@ module ni_inject
   end
 
   assign source_ready = load ? grant : 2'b00;
+  // room for a read flit, without the read's own valid
+  assign read_room = load && (locked ? owner : (!last_grant || !source_valid[0]));
+
+  // The flit select needs to be right only when a source is granted, so it
+  // skips the grant's own terms.
+  assign read_pick = locked ? owner : (last_grant ? !source_valid[0] : source_valid[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,7 +86,7 @@ module ni_inject
   );
 
   always_ff @(posedge flit_clk) begin
-    ni_req_flit <= grant[1] ? read_flit : write_flit;
+    ni_req_flit <= read_pick ? read_flit : write_flit;
   end
 
   assign post_done = ni_req_valid && ni_req_ready && post_q;

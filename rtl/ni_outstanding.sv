@@ -9,7 +9,10 @@ module ni_outstanding (
   input  logic       alloc,
   input  logic       alloc_read,
   input  logic       alloc_posted,
-  input  logic [3:0] alloc_id,
+  input  logic       alloc_arrive,
+  input  logic [3:0] arrive_id,
+  input  logic [3:0] queue_id,
+  input  logic       queue_read,
   input  logic [7:0] alloc_source,
 
   // write response lookup
@@ -42,25 +45,43 @@ module ni_outstanding (
   logic [3:0] id [ENTRIES];
   logic [3:0] predecessor [ENTRIES];
   logic [7:0] source [ENTRIES];
-  logic [3:0] free_index;
+  logic [ENTRIES-1:0] free_select;
   logic [ENTRIES-1:0] b_match;
   logic [ENTRIES-1:0] r_match;
   logic [ENTRIES-1:0] release_mask;
+  logic [ENTRIES-1:0] tail_open;
+  logic [ENTRIES-1:0] arrive_tail;
+  logic [ENTRIES-1:0] queue_tail;
   logic [ENTRIES-1:0] chain_tail;
+  logic [3:0] arrive_tail_index;
+  logic [3:0] queue_tail_index;
   logic [3:0] tail_index;
+  logic chain_found;
   logic [3:0] b_index;
   logic wake_valid;
   logic [3:0] wake_index;
 
-  // lowest free entry
-  always_comb begin
-    free_index = 4'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!valid[e]) free_index = 4'(e);
-    end
+  // find the lowest free entry, one-hot
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_free
+    localparam logic [ENTRIES-1:0] BELOW = ENTRIES'((1 << e) - 1);
+    assign free_select[e] = !valid[e] && ((valid & BELOW) == BELOW);
   end
   assign has_free = valid != '1;
-  assign has_spare = (~valid & (~valid - ENTRIES'(1))) != '0;
+
+  // count the free entries up to two, in a tree
+  always_comb begin
+    logic [ENTRIES-1:0] one;
+    logic [ENTRIES-1:0] two;
+    one = ~valid;
+    two = '0;
+    for (int width = ENTRIES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        two[i] = two[2 * i] || two[2 * i + 1] || (one[2 * i] && one[2 * i + 1]);
+        one[i] = one[2 * i] || one[2 * i + 1];
+      end
+    end
+    has_spare = two[0];
+  end
 
   // chain heads matching each response channel
   always_comb begin
@@ -98,14 +119,26 @@ module ni_outstanding (
     if (r_free) release_mask[r_free_index] = 1'b1;
   end
 
-  // current chain tail of the new entry, unless it leaves this cycle
+  // find the new entry's chain tail for both candidate sources
+  // A read tail that leaves this cycle is skipped. A write tail freed by a B
+  // this cycle is kept: the delayed wake below clears the new entry a cycle
+  // later, while b_busy holds every write response lookup anyway.
   always_comb begin
-    tail_index = 4'd0;
+    arrive_tail_index = 4'd0;
+    queue_tail_index = 4'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      chain_tail[e] = valid[e] && tail[e] && !release_mask[e] && (is_read[e] == alloc_read) && (id[e] == alloc_id);
-      if (chain_tail[e]) tail_index = tail_index | 4'(e);
+      tail_open[e] = valid[e] && tail[e] && !(r_free && (r_free_index == 4'(e)));
+      arrive_tail[e] = tail_open[e] && !is_read[e] && (id[e] == arrive_id);
+      queue_tail[e] = tail_open[e] && (is_read[e] == queue_read) && (id[e] == queue_id);
+      if (arrive_tail[e]) arrive_tail_index = arrive_tail_index | 4'(e);
+      if (queue_tail[e]) queue_tail_index = queue_tail_index | 4'(e);
     end
   end
+
+  // pick the source last, because arrive_take settles late
+  assign chain_tail = alloc_arrive ? arrive_tail : queue_tail;
+  assign tail_index = alloc_arrive ? arrive_tail_index : queue_tail_index;
+  assign chain_found = alloc_arrive ? (arrive_tail != '0) : (queue_tail != '0);
 
   // The successor of a freed write entry wakes a cycle later, off the lookup
   // path, and b_busy holds the next write response lookup for that cycle.
@@ -114,7 +147,7 @@ module ni_outstanding (
       valid <= '0;
       wake_valid <= 1'b0;
     end else begin
-      valid <= (valid & ~release_mask) | (alloc ? (ENTRIES'(1) << free_index) : '0);
+      valid <= (valid & ~release_mask) | (alloc ? free_select : '0);
       wake_valid <= b_free && b_hit;
     end
   end
@@ -127,13 +160,13 @@ module ni_outstanding (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (alloc && (free_index == 4'(e))) begin
+      if (alloc && free_select[e]) begin
         is_read[e] <= alloc_read;
         posted[e] <= alloc_posted;
-        id[e] <= alloc_id;
+        id[e] <= alloc_arrive ? arrive_id : queue_id;
         source[e] <= alloc_source;
         predecessor[e] <= tail_index;
-        waiting[e] <= chain_tail != '0;
+        waiting[e] <= chain_found;
         tail[e] <= 1'b1;
       end else begin
         if (alloc && chain_tail[e]) tail[e] <= 1'b0;

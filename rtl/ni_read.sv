@@ -20,6 +20,7 @@ module ni_read
   // read packets to the injection register
   output logic        packet_valid,
   input  logic        packet_ready,
+  input  logic        packet_room,
   output flit_t       packet_flit,
 
   // response ejection queue
@@ -54,14 +55,26 @@ module ni_read
   localparam int OUTSTANDING_MAX = 7;
 
   // per-ID read tracker
-  logic [2:0] track_count [16];
+  // The count of each ID is a thermometer code, bit k set when more than k
+  // reads are outstanding.
+  logic [OUTSTANDING_MAX-1:0] track_level [16];
   logic [7:0] track_key [16];
+  logic [15:0] track_idle;
+  logic [15:0] ar_select;
+  logic [15:0] id_open;
   logic [7:0] ar_dst;
   logic id_go;
   logic packet_load;
 
   assign ar_dst = ar_addr[47:40];
-  assign id_go = (track_count[ar_id] == 3'd0) || ((track_key[ar_id] == ar_dst) && (track_count[ar_id] != 3'(OUTSTANDING_MAX)));
+
+  // compare every ID's key in parallel, and let the AR's ID pick one flag
+  for (genvar id = 0; id < 16; id++) begin : g_open
+    assign track_idle[id] = !track_level[id][0];
+    assign ar_select[id] = ar_id == 4'(id);
+    assign id_open[id] = track_idle[id] || ((track_key[id] == ar_dst) && !track_level[id][OUTSTANDING_MAX-1]);
+  end
+  assign id_go = (ar_select & id_open) != 16'd0;
   // The AR register at the pins already holds the descriptor, so the read packet is
   // built from it and the AR leaves when the injection register takes the packet.
   assign packet_valid = ar_valid && id_go;
@@ -96,7 +109,7 @@ module ni_read
   // release packets are left to the target side
   assign head_b = rsp_valid && rsp_head && rsp_is_b;
   // R packets for an ID with no read outstanding are dropped
-  assign head_r = rsp_valid && rsp_head && rsp_is_r && (track_count[rsp_data[3:0]] != 3'd0);
+  assign head_r = rsp_valid && rsp_head && rsp_is_r && !track_idle[rsp_data[3:0]];
   assign head_other = rsp_valid && rsp_head && !head_b && !head_r && !rsp_release;
   assign r_load = !axi_r_valid || axi_r_ready;
   assign r_beat = rsp_valid && !rsp_head && read_body && r_load;
@@ -157,16 +170,30 @@ module ni_read
   end
 
   // tracker update, the completion a cycle late to keep rready off the counters
+  // Each ID's load skips the reduction over IDs and the grant, which both
+  // follow from its own flag.
+  logic [15:0] load_select;
+  logic [15:0] done_select;
+
+  for (genvar id = 0; id < 16; id++) begin : g_update
+    assign load_select[id] = ar_valid && ar_select[id] && id_open[id] && packet_room;
+    assign done_select[id] = done_q && (done_id == 4'(id));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
       for (int id = 0; id < 16; id++) begin
-        track_count[id] <= 3'd0;
+        track_level[id] <= '0;
       end
     end else begin
       done_q <= r_done;
       for (int id = 0; id < 16; id++) begin
-        track_count[id] <= track_count[id] + 3'(packet_load && (ar_id == 4'(id))) - 3'(done_q && (done_id == 4'(id)));
+        if (load_select[id] && !done_select[id]) begin
+          track_level[id] <= {track_level[id][OUTSTANDING_MAX-2:0], 1'b1};
+        end else if (done_select[id] && !load_select[id]) begin
+          track_level[id] <= {1'b0, track_level[id][OUTSTANDING_MAX-1:1]};
+        end
       end
     end
   end
@@ -177,7 +204,7 @@ module ni_read
 
   always_ff @(posedge clk) begin
     for (int id = 0; id < 16; id++) begin
-      if (packet_load && (ar_id == 4'(id))) track_key[id] <= ar_dst;
+      if (load_select[id]) track_key[id] <= ar_dst;
     end
   end
 

@@ -50,7 +50,7 @@ module ni_respond
   logic read_drop;
   logic release_active;
   logic [3:0] read_index;
-  logic [1:0] turn;
+  logic turn;
   logic idle;
   logic b_stray;
   logic b_local;
@@ -74,29 +74,23 @@ module ni_respond
   assign r_start = r_valid && idle && !read_drop && r_hit;
   assign r_stray = r_valid && idle && !read_drop && !r_hit;
 
-  // round robin over B, R and release packets at packet boundaries
+  // grant releases first, then B and R in turn at packet boundaries
+  // A release goes ahead of every response, so that the wide flit select and
+  // the barrier's AW take do not wait for the response table lookups. A root
+  // sends one release per barrier, so B and R are held back rarely.
   always_comb begin
     grant_b = 1'b0;
     grant_head = 1'b0;
     grant_release = 1'b0;
     if (idle && load) begin
-      case (turn)
-        2'd0: begin
-          grant_b = b_send;
-          grant_head = !b_send && r_start;
-          grant_release = !b_send && !r_start && release_valid;
-        end
-        2'd1: begin
-          grant_head = r_start;
-          grant_release = !r_start && release_valid;
-          grant_b = !r_start && !release_valid && b_send;
-        end
-        default: begin
-          grant_release = release_valid;
-          grant_b = !release_valid && b_send;
-          grant_head = !release_valid && !b_send && r_start;
-        end
-      endcase
+      grant_release = release_valid;
+      if (turn == 1'b1) begin
+        grant_head = !release_valid && r_start;
+        grant_b = !release_valid && !r_start && b_send;
+      end else begin
+        grant_b = !release_valid && b_send;
+        grant_head = !release_valid && !b_send && r_start;
+      end
     end
   end
 
@@ -125,7 +119,8 @@ module ni_respond
       next_flit.side = {30'd0, r_resp};
       next_flit.data = r_data;
     end
-    if (release_active || grant_release) begin
+    // the select skips load and the grant, since the register loads only on a grant
+    if (release_active || (idle && release_valid)) begin
       next_flit = release_flit;
     end
   end
@@ -136,7 +131,7 @@ module ni_respond
       read_active <= 1'b0;
       read_drop <= 1'b0;
       release_active <= 1'b0;
-      turn <= 2'd0;
+      turn <= 1'b0;
       evt_err <= 1'b0;
     end else begin
       if (load) ni_rsp_valid <= grant_b || grant_head || grant_beat || release_load;
@@ -145,9 +140,8 @@ module ni_respond
       if (release_load) release_active <= !release_flit.last;
       if (r_stray) read_drop <= !r_last;
       else if (r_valid && read_drop && r_last) read_drop <= 1'b0;
-      if (grant_b) turn <= 2'd1;
-      else if (grant_head) turn <= 2'd2;
-      else if (grant_release) turn <= 2'd0;
+      if (grant_b) turn <= 1'b1;
+      else if (grant_head || grant_release) turn <= 1'b0;
       evt_err <= b_stray || r_stray;
     end
   end

@@ -44,7 +44,10 @@ module ni_target
   output logic        alloc,
   output logic        alloc_read,
   output logic        alloc_posted,
-  output logic [3:0]  alloc_id,
+  output logic        alloc_arrive,
+  output logic [3:0]  arrive_id,
+  output logic [3:0]  queue_id,
+  output logic        queue_read,
   output logic [7:0]  alloc_source,
 
   // barrier release packet to the response channel
@@ -193,7 +196,13 @@ module ni_target
   assign alloc = aw_take || ar_take || release_take || arrive_take;
   assign alloc_read = ar_take;
   assign alloc_posted = release_take || is_reduce_op(alloc_op) || (alloc_op == OP_RELEASE);
-  assign alloc_id = release_take ? park_descriptor[56:53] : (arrive_take ? arrive_data[64:61] : req_data[64:61]);
+  // The table matches the arriving head and the queue head side by side, and
+  // the late arrive_take picks one. A queue allocation is a read exactly when
+  // its head is a read.
+  assign alloc_arrive = arrive_take;
+  assign arrive_id = arrive_data[64:61];
+  assign queue_id = release_take ? park_descriptor[56:53] : req_data[64:61];
+  assign queue_read = head_read && !release_take;
   assign alloc_source = arrive_take ? arrive_side[15:8] : req_side[15:8];
 
   // release packet: same masks and data, sent back to the contributor set

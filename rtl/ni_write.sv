@@ -28,6 +28,7 @@ module ni_write
   // write packets to the injection register
   output logic        packet_valid,
   input  logic        packet_ready,
+  input  logic        packet_room,
   output flit_t       packet_flit,
   output logic        packet_post,
   input  logic        post_done,
@@ -112,25 +113,38 @@ module ni_write
   end
 
   // per-ID write tracker
-  logic [2:0] track_count [16];
+  // The count of each ID is a thermometer code (bit k set when more than k
+  // writes are outstanding), so its empty and full flags and its oldest slot
+  // come straight from flops.
+  logic [OUTSTANDING_MAX-1:0] track_level [16];
   logic [7:0] track_key [16];
   logic [15:0] track_exclusive;
   logic [15:0] track_posted;
-  logic id_free;
-  logic id_room;
-  logic id_same;
-  logic id_posted;
+  logic [15:0] track_idle;
+  logic [15:0] aw_select;
+  logic [15:0] id_open;
   logic id_go;
 
-  // Posted contributions may queue behind posted ones of their ID, because
-  // their Bs are made here in injection order.
-  assign id_free = track_count[aw_id] == 3'd0;
-  assign id_room = track_count[aw_id] != 3'(OUTSTANDING_MAX);
-  assign id_same = !track_exclusive[aw_id] && !aw_collective && (track_key[aw_id] == aw_dst) && id_room;
-  assign id_posted = track_posted[aw_id] && aw_posted && id_room;
-  assign id_go = id_free || id_same || id_posted;
+  // The AW's own ID picks one flag at the end, so every ID compares its key
+  // with the AW in parallel. Posted contributions may queue behind posted
+  // ones of their ID, because their Bs are made here in injection order.
+  for (genvar id = 0; id < 16; id++) begin : g_open
+    logic id_room;
+    logic id_same;
+    logic id_posted;
+    assign track_idle[id] = !track_level[id][0];
+    assign aw_select[id] = aw_id == 4'(id);
+    assign id_room = !track_level[id][OUTSTANDING_MAX-1];
+    // a unicast's destination is its address tile
+    assign id_same = !track_exclusive[id] && !aw_collective && (track_key[id] == aw_addr[47:40]) && id_room;
+    assign id_posted = track_posted[id] && aw_posted && id_room;
+    assign id_open[id] = track_idle[id] || id_same || id_posted;
+  end
+  assign id_go = (aw_select & id_open) != 16'd0;
 
   // command take, straight from the AW buffer
+  logic take_ready;
+  logic [15:0] take_select;
   logic cmd_take;
   logic cmd_empty;
   logic net_stray;
@@ -183,8 +197,6 @@ module ni_write
   logic [4:0] act_count_y;
   logic [8:0] act_tiles;
   logic [1:0] act_resp;
-  logic [4:0] wrap_left;
-  logic [3:0] packet_limit;
   logic [3:0] head_beats;
   logic [1:0] head_burst;
   logic head_final;
@@ -204,14 +216,22 @@ module ni_write
   logic error_grant;
 
   // take the next command with the final beat, so its head can follow at once
-  assign cmd_take = aw_valid && id_go && ((phase == PHASE_IDLE) || burst_end) && (!aw_mcast || mc_free);
+  assign take_ready = aw_valid && ((phase == PHASE_IDLE) || burst_end) && (!aw_mcast || mc_free);
+  assign cmd_take = take_ready && id_go;
+  // take per ID, without the reduction over IDs
+  assign take_select = take_ready ? (aw_select & id_open) : 16'd0;
   assign cmd_empty = aw_mcast && ((set_x == 16'd0) || (set_y == 16'd0));
   assign aw_ready = cmd_take;
 
   // packet length, cut at the limit, the burst end or the wrap point
-  assign wrap_left = 5'd16 - 5'(act_offset);
-  assign packet_limit = (act_wrap && (wrap_left < 5'(WRITE_PACKET_BEATS))) ? 4'(wrap_left) : 4'(WRITE_PACKET_BEATS);
-  assign head_beats = (act_left < 9'(packet_limit)) ? 4'(act_left) : packet_limit;
+  function automatic logic [3:0] packet_beats(input logic [8:0] left, input logic wrap, input logic [3:0] offset);
+    logic [4:0] wrap_left;
+    logic [3:0] limit;
+    wrap_left = 5'd16 - 5'(offset);
+    limit = (wrap && (wrap_left < 5'(WRITE_PACKET_BEATS))) ? 4'(wrap_left) : 4'(WRITE_PACKET_BEATS);
+    return (left < 9'(limit)) ? 4'(left) : limit;
+  endfunction
+
   assign head_final = 9'(head_beats) == act_left;
   assign head_burst = act_wrap ? BURST_INCR : act_burst;
   assign body_last = act_packet_left == 4'd1;
@@ -244,12 +264,14 @@ module ni_write
     end
   end
 
+  // A packet's body flits hold the injection lock, so they need only room in
+  // the injection register and never wait for the grant.
   assign packet_fire = packet_valid && packet_ready;
   assign head_fire = packet_fire && (phase == PHASE_HEAD);
-  assign body_fire = packet_fire && (phase == PHASE_BODY);
+  assign body_fire = w_valid && packet_room && (phase == PHASE_BODY);
   assign burst_end = body_fire && body_last && body_final;
   assign drain_fire = w_valid && (phase == PHASE_DRAIN);
-  assign w_ready = ((phase == PHASE_BODY) && packet_ready) || (phase == PHASE_DRAIN);
+  assign w_ready = ((phase == PHASE_BODY) && packet_room) || (phase == PHASE_DRAIN);
   assign address_step = 40'(WRITE_PACKET_BEATS) << act_size;
   assign window_mask = (12'd16 << act_size) - 12'd1;
 
@@ -282,11 +304,17 @@ module ni_write
   end
 
   // engine descriptor, loaded from the command register
+  // The header and address load from the AW buffer in every idle cycle with
+  // an AW waiting and at every burst end, whether or not the command is
+  // taken, because an idle engine never reads them. This keeps cmd_take off
+  // their clock gate and their select.
   logic act_clk;
   logic act_load;
+  logic act_fresh;
   logic act_advance;
   assign act_advance = body_fire && body_last && (act_burst != BURST_FIXED);
-  assign act_load = cmd_take || act_advance;
+  assign act_fresh = (phase == PHASE_IDLE) || body_final;
+  assign act_load = ((phase == PHASE_IDLE) && aw_valid) || act_advance || burst_end;
 
   clock_gate u_cg_act (
     .clk(clk),
@@ -299,7 +327,7 @@ module ni_write
   // ended at the wrap point and the next one starts at the window base. The
   // tile bits above bit 39 never change.
   always_ff @(posedge act_clk) begin
-    if (cmd_take) begin
+    if (act_fresh) begin
       act_header <= {aw_op, aw_mask, aw_src, aw_dst};
       act_addr <= aw_addr;
     end else if (act_wrap && (act_offset == 4'd0)) begin
@@ -340,10 +368,22 @@ module ni_write
     end else if (body_fire) begin
       act_packet_left <= act_packet_left - 4'd1;
     end
+    // Each body beat sizes the next packet ahead of its head, from the beats
+    // left after it and the offset already moved past this packet.
+    if (cmd_take) begin
+      head_beats <= packet_beats(9'(aw_len) + 9'd1, aw_wrap, aw_offset);
+    end else if (body_fire) begin
+      head_beats <= packet_beats(act_left - 9'd1, act_wrap, act_offset);
+    end
   end
 
   // B channel sources, in priority order
   logic [15:0] owed_last;
+  logic [15:0] net_select;
+  logic [15:0] post_select;
+  logic [15:0] act_select;
+  logic [15:0] mc_select [2];
+  logic [15:0] b_clear;
   logic [1:0] net_worst [16];
   logic net_final;
   logic net_absorb;
@@ -367,14 +407,30 @@ module ni_write
   assign mc_grant[0] = b_load && !post_pending && mc_complete[0];
   assign mc_grant[1] = b_load && !post_pending && !mc_complete[0] && mc_complete[1];
   assign error_grant = b_load && !post_pending && (mc_complete == 2'b00) && (phase == PHASE_ERROR);
+  // decode the ID of every B source
+  for (genvar id = 0; id < 16; id++) begin : g_select
+    assign net_select[id] = net_b_id == 4'(id);
+    assign post_select[id] = post_id == 4'(id);
+    assign act_select[id] = act_id == 4'(id);
+    assign mc_select[0][id] = mc_id[0] == 4'(id);
+    assign mc_select[1][id] = mc_id[1] == 4'(id);
+  end
+
   // a B for an ID with no write outstanding is dropped
-  assign net_stray = net_b_valid && !mc_absorb && (track_count[net_b_id] == 3'd0);
+  assign net_stray = net_b_valid && !mc_absorb && ((net_select & track_idle) != 16'd0);
   // only the B of a burst's last packet goes on to the cluster
-  assign net_final = owed_last[net_b_id];
+  assign net_final = (net_select & owed_last) != 16'd0;
   assign net_absorb = net_b_valid && !mc_absorb && !net_stray && !net_final;
   assign net_grant = b_load && !post_pending && (mc_complete == 2'b00) && (phase != PHASE_ERROR) && net_b_valid && !mc_absorb && !net_stray && net_final;
   assign net_b_ready = mc_absorb || net_grant || net_stray || net_absorb;
   assign b_any = post_grant || (mc_grant != 2'b00) || error_grant || net_grant;
+
+  // The grants are exclusive, so each ID's B is found without the ID select below.
+  assign b_clear = (post_grant ? post_select : 16'd0)
+                 | (mc_grant[0] ? mc_select[0] : 16'd0)
+                 | (mc_grant[1] ? mc_select[1] : 16'd0)
+                 | (error_grant ? act_select : 16'd0)
+                 | (net_grant ? net_select : 16'd0);
 
   always_comb begin
     b_next_id = net_b_id;
@@ -471,6 +527,14 @@ module ni_write
     end
   end
 
+  // Both counts are summed from flops, and the B only selects one.
+  logic [13:0] mc_total [2];
+  logic [13:0] mc_total_less [2];
+  for (genvar e = 0; e < 2; e++) begin : g_total
+    assign mc_total[e] = mc_left[e] + ((count_add && (act_slot == 1'(e))) ? 14'(act_tiles) : 14'd0);
+    assign mc_total_less[e] = mc_total[e] - 14'd1;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (cmd_take && aw_mcast && (mc_slot == 1'(e))) begin
@@ -478,7 +542,7 @@ module ni_write
         mc_left[e] <= 14'd0;
         mc_worst[e] <= RESP_OKAY;
       end else begin
-        mc_left[e] <= mc_left[e] + ((count_add && (act_slot == 1'(e))) ? 14'(act_tiles) : 14'd0) - 14'(mc_absorb && mc_match[e]);
+        mc_left[e] <= (mc_absorb && mc_match[e]) ? mc_total_less[e] : mc_total[e];
         if (mc_absorb && mc_match[e] && (net_b_resp > mc_worst[e])) mc_worst[e] <= net_b_resp;
       end
     end
@@ -487,45 +551,72 @@ module ni_write
   // Every packet of a unicast burst is answered by a B of its own. One ID's Bs
   // all come from one tile and return in order, so each ID shifts in the
   // packet count of every burst it takes and counts the Bs received for its
-  // oldest burst, which sits in slot track_count - 1. Other bursts store a
-  // count of one packet, which their single B completes.
+  // oldest burst, which sits in the slot of its highest level bit. Other
+  // bursts store a count of one packet, which their single B completes.
   logic [4:0] owed_received [16];
-  logic [4:0] net_received;
+  logic [4:0] owed_entry;
+
+  assign owed_entry = aw_collective ? 5'd0 : aw_packets;
 
   for (genvar id = 0; id < 16; id++) begin : g_owed
     logic owed_clk;
     logic [4:0] owed_packets [OUTSTANDING_MAX];
-    logic [2:0] owed_oldest;
+    logic [OUTSTANDING_MAX-1:0] owed_oldest;
     logic [4:0] oldest_packets;
+    logic [4:0] second_packets;
+    logic clear_final;
+    logic oldest_final;
 
     // shift in the count of each burst taken for this ID
     clock_gate u_cg_owed (
       .clk(clk),
-      .en(cmd_take && (aw_id == 4'(id))),
+      .en(take_select[id]),
       .test_en(scan_en),
       .gclk(owed_clk)
     );
 
     always_ff @(posedge owed_clk) begin
-      owed_packets[0] <= aw_collective ? 5'd0 : aw_packets;
+      owed_packets[0] <= owed_entry;
       for (int slot = 1; slot < OUTSTANDING_MAX; slot++) begin
         owed_packets[slot] <= owed_packets[slot - 1];
       end
     end
 
-    assign owed_oldest = track_count[id] - 3'd1;
+    // find the oldest slot at the top of the thermometer
+    assign owed_oldest = track_level[id] & ~(track_level[id] >> 1);
 
     always_comb begin
       oldest_packets = 5'd0;
+      second_packets = 5'd0;
       for (int slot = 0; slot < OUTSTANDING_MAX; slot++) begin
-        if (owed_oldest == 3'(slot)) oldest_packets = owed_packets[slot];
+        if (owed_oldest[slot]) oldest_packets = oldest_packets | owed_packets[slot];
+      end
+      for (int slot = 0; slot < OUTSTANDING_MAX - 1; slot++) begin
+        if (owed_oldest[slot + 1]) second_packets = second_packets | owed_packets[slot];
       end
     end
 
-    assign owed_last[id] = oldest_packets == owed_received[id];
-  end
+    // The flag tells that the oldest burst's count equals its received Bs. It
+    // is kept in a flop, every case compared from flops ahead of the late B
+    // and take selects: a B that ends the burst moves the count to the next
+    // burst (or to the one taken now, behind an only burst), a B that does not
+    // adds one, and a take into an idle ID brings its own count.
+    assign clear_final = (take_select[id] && !track_level[id][1]) ? (owed_entry == 5'd0) : (second_packets == 5'd0);
 
-  assign net_received = owed_received[net_b_id] + 5'd1;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        oldest_final <= 1'b1;
+      end else if (b_clear[id]) begin
+        oldest_final <= clear_final;
+      end else if (net_absorb && net_select[id]) begin
+        oldest_final <= oldest_packets == (owed_received[id] + 5'd1);
+      end else if (take_select[id] && track_idle[id]) begin
+        oldest_final <= owed_entry == owed_received[id];
+      end
+    end
+
+    assign owed_last[id] = oldest_final;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -534,10 +625,10 @@ module ni_write
       end
     end else begin
       for (int id = 0; id < 16; id++) begin
-        if (b_any && (b_next_id == 4'(id))) begin
+        if (b_clear[id]) begin
           owed_received[id] <= 5'd0;
-        end else if (net_absorb && (net_b_id == 4'(id))) begin
-          owed_received[id] <= net_received;
+        end else if (net_absorb && net_select[id]) begin
+          owed_received[id] <= owed_received[id] + 5'd1;
         end
       end
     end
@@ -551,28 +642,32 @@ module ni_write
       end
     end else begin
       for (int id = 0; id < 16; id++) begin
-        if (net_grant && (net_b_id == 4'(id))) net_worst[id] <= RESP_OKAY;
-        else if (net_absorb && (net_b_id == 4'(id)) && (net_b_resp > net_worst[id])) net_worst[id] <= net_b_resp;
+        if (net_grant && net_select[id]) net_worst[id] <= RESP_OKAY;
+        else if (net_absorb && net_select[id] && (net_b_resp > net_worst[id])) net_worst[id] <= net_b_resp;
       end
     end
   end
 
-  // tracker update
+  // shift each level up on a take and down on a B
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int id = 0; id < 16; id++) begin
-        track_count[id] <= 3'd0;
+        track_level[id] <= '0;
       end
     end else begin
       for (int id = 0; id < 16; id++) begin
-        track_count[id] <= track_count[id] + 3'(cmd_take && (aw_id == 4'(id))) - 3'(b_any && (b_next_id == 4'(id)));
+        if (take_select[id] && !b_clear[id]) begin
+          track_level[id] <= {track_level[id][OUTSTANDING_MAX-2:0], 1'b1};
+        end else if (b_clear[id] && !take_select[id]) begin
+          track_level[id] <= {1'b0, track_level[id][OUTSTANDING_MAX-1:1]};
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int id = 0; id < 16; id++) begin
-      if (cmd_take && (aw_id == 4'(id))) begin
+      if (take_select[id]) begin
         track_key[id] <= aw_dst;
         track_exclusive[id] <= aw_collective;
         track_posted[id] <= aw_posted;
