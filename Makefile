@@ -83,7 +83,7 @@ CTS_TIME := 40m
 ROUTE_TIME := 180m
 FINISH_TIME := 30m
 
-$(STAMPS)/cts: flow/cts.tcl flow/tree.tcl $(SETUP) $(BUILD)/4_place.odb FORCE
+$(STAMPS)/cts: flow/cts.tcl flow/scan_order.tcl flow/tree.tcl $(SETUP) $(BUILD)/4_place.odb FORCE
 	$(stamp)
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts

@@ -165,6 +165,9 @@ join_regions
 detailed_placement
 puts "Clock tree built in [expr {[clock seconds] - $start}] s"
 
+# Order the scan chains by clock leaf
+source flow/scan_order.tcl
+
 # Read the constraints again with the tree built, so that port budgets count from the mean clock arrival
 # The scan enable is then freed again as load_design does.
 set ::clock_tree_built 1
@@ -175,6 +178,9 @@ time_scan_enable
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Buffer the restitched scan links
+repair_design
 
 # Repair setup at SS with a bounded effort
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 0 -max_iterations $setup_repair_iterations \
