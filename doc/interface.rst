@@ -486,9 +486,11 @@ check it.
 
 Requests are ordered per AXI ID, with AW IDs and AR IDs tracked separately:
 
-* A unicast AW or AR waits (``awready`` or ``arready`` low) while its ID has
-  requests outstanding to another destination tile, or a collective
-  outstanding. Requests with one ID to one destination keep their order.
+* A unicast AW or AR waits while its ID has requests outstanding to
+  another destination tile, or a collective outstanding. Requests with one
+  ID to one destination keep their order. The waiting request is held in
+  the NI's one-entry AW or AR buffer, so ``awready`` or ``arready`` goes low
+  for the request after it.
 * A collective waits until its ID has nothing outstanding. Reduction and
   barrier contributions, which are posted, may follow posted contributions
   of the same ID, and their Bs return in injection order.
@@ -789,7 +791,7 @@ Where requests meet
    * - two writes from different sources to one address
      - The order is free.
    * - two requests with one AXI ID to two destinations
-     - The second waits (``awready`` or ``arready`` low) as given in
+     - The second waits in the AW or AR buffer as given in
        `Requests from the cluster`_.
    * - barrier release and mesh writes into the cluster
      - The release waits in its release register and takes AW and W at the

@@ -734,11 +734,13 @@ against a transaction-level reference model. You select a run with
        ops, B counts for bursts of 1 to 128 beats, packets that leave back
        to back while W trickles in, W data that waits for a later read,
        WRAP writes and reads, the worst B response across the packets of a
-       burst, stray R and B responses (dropped, ``STATUS.NI_ERR`` set)
+       burst on every ID, a collective that waits for its ID's unicast B on
+       every ID, stray R and B responses (dropped, ``STATUS.NI_ERR`` set)
      - ``local_output_pct`` 100
    * - ``reset_core``, ``reset_cfg``
      - each reset alone in mid-traffic, and an access in the first cycle
-       after it ends
+       after it ends; a core reset with every link input full on both VCs,
+       then 64 flits through each input at full rate
      -
    * - ``regs``
      - reset values, access rules, counters, ``MESH_BOUNDS`` and ``STATUS``,
@@ -751,15 +753,19 @@ against a transaction-level reference model. You select a run with
      -
    * - ``random``
      - mixed traffic with back-pressure on every port (``+seed=16`` and
-       ``+seed=2``)
+       ``+seed=2``), then the north input kept full on both VCs while its
+       output drains at half and full rate in turns
      -
 
 The sign-off mutant check draws 50 mutants from the RTL. On the RTL of
-commit ``e4577ae`` with the bench of the commit that added the round-robin
-checks, it passes with no survivor (``make front``, 372 s). The earlier
-survivor, which turned one compare of the unicast round-robin order to a
-constant (``switch_alloc``), is caught by the round-robin check of the
-``workload`` run.
+commit ``b01b314`` it passed with four survivors: the posted flag of AXI
+ID 7, the worst B response of ID 4, a near-full stored count of the north
+input and the south input's bank occupancy under a core reset. The bench
+cases added for them (``axi``, ``reset_core`` and ``random`` above) make the
+check pass with no survivor on that RTL (556 s on three cores). The
+near-full count is caught only by the random stream of ``+seed=16``: the
+wrong offer needs both VCs of an input at 63 flits with 32 in one bank, and
+no directed case builds that bank layout from the pins.
 
 The bench has these known gaps:
 

@@ -1208,6 +1208,7 @@
       write_waits_for_read();
       wrap_bursts();
       worst_response();
+      collective_waits();
       stray_responses();
 
       progress("axi: reserved AWUSER op answered SLVERR, nothing injected");
@@ -1310,6 +1311,7 @@
     // A burst whose packets are answered OKAY and SLVERR gets one B with the worst response.
     static task worst_response();
       master_txn txns[$];
+      logic [1:0] expected[$];
       progress("axi: bursts whose packets are answered OKAY and SLVERR in either order, one B with SLVERR, then a clean burst of the same ID with OKAY");
       error_packet_mask = 'b10;
       txns.push_back(master_write(tx + 3, ty, 15, 4'd1, OP_UNICAST, 0, 0));
@@ -1319,13 +1321,57 @@
       txns.push_back(master_wrap_write(tx + 3, ty, 16, 5, 4'd1));
       error_packet_mask = 0;
       txns.push_back(master_write(tx + 3, ty, 15, 4'd1, OP_UNICAST, 0, 0));
-      foreach (txns[i]) begin
-        if (txns[i].resp_expected != (i < 3 ? RESP_SLVERR : RESP_OKAY)) fail($sformatf("bench: '%s' expects BRESP %0d", txns[i].tag, txns[i].resp_expected));
+      expected = '{RESP_SLVERR, RESP_SLVERR, RESP_SLVERR, RESP_OKAY};
+
+      // answer each ID's first packet SLVERR
+      progress("axi: on every ID, a 9-beat burst whose first packet is answered SLVERR and its last OKAY gets SLVERR, then a clean 9-beat burst gets OKAY");
+      for (int id = 0; id < 16; id++) begin
+        error_packet_mask = 'b01;
+        txns.push_back(master_write(tx + 3, ty, 8, 4'(id), OP_UNICAST, 0, 0));
+        expected.push_back(RESP_SLVERR);
+        error_packet_mask = 0;
+        txns.push_back(master_write(tx + 3, ty, 8, 4'(id), OP_UNICAST, 0, 0));
+        expected.push_back(RESP_OKAY);
       end
-      wait_quiet(2000, "bursts with mixed packet responses");
+      foreach (txns[i]) begin
+        if (txns[i].resp_expected != expected[i]) fail($sformatf("bench: '%s' expects BRESP %0d", txns[i].tag, txns[i].resp_expected));
+      end
+      wait_quiet(3000, "bursts with mixed packet responses");
       foreach (txns[i]) begin
         if (!txns[i].finished) fail($sformatf("'%s' got no B", txns[i].tag));
       end
+    endtask
+
+    // A posted contribution waits until its ID has no unicast write outstanding.
+    static task collective_waits();
+      master_txn unicasts[16];
+      reduction_job jobs[16];
+      bit early[16];
+      int waited;
+      progress("axi: on every ID, a unicast write to a slow tile, then a lone INT32 contribution of the same ID that leaves only after the unicast's B");
+      response_delay[PORT_E] = 30;
+      for (int id = 0; id < 16; id++) begin
+        unicasts[id] = master_write(tx + 3, ty, 0, 4'(id), OP_UNICAST, 0, 0);
+        jobs[id] = make_reduction(OP_INT_ADD, tx + 2, ty, tx, ty, 0, 0, 1, 4'(id));
+        inject_reduction(jobs[id], 5'b10000);
+        early[id] = 0;
+      end
+
+      // compare each departure with the B
+      waited = 0;
+      while (pending_count() > 0 && waited < 3000) begin
+        @(negedge clk_core);
+        waited++;
+        for (int id = 0; id < 16; id++) begin
+          if (!early[id] && jobs[id].result_packets[0].done && unicasts[id].remote_delivered < unicasts[id].remote_expected) begin
+            fail($sformatf("ID %0d: the lone contribution left %s at cycle %0d before the B of '%s' reached this tile (a collective waits until its ID has nothing outstanding)",
+                 id, port_name(PORT_E), jobs[id].result_packets[0].first_cycle, unicasts[id].tag));
+            early[id] = 1;
+          end
+        end
+      end
+      wait_quiet(500, "contributions behind unicast writes of their ID");
+      response_delay[PORT_E] = 8;
     endtask
 
     // Responses that no request explains are dropped and set STATUS.NI_ERR.
@@ -1523,6 +1569,8 @@
       background_links(2);
       wait_quiet(600, "flits after the ignored ones");
 
+      full_inputs_reset();
+
       progress("reset_core: the router works after the resets");
       set_bounds(15, 15);
       job = make_reduction(OP_FP32_ADD, tx, ty, 0, 0, 15, 15, 8, 4'd6);
@@ -1530,6 +1578,66 @@
       void'(master_write(0, 0, 40, 4'd7, OP_MCAST, 3, 3));
       background_links(3);
       wait_quiet(3000, "traffic after core reset");
+    endtask
+
+    // A core reset empties every input queue, so each link moves one flit per cycle afterwards.
+    static task full_inputs_reset();
+      int outputs[4];
+      link_packet stream[$];
+      int stream_port[$];
+      int waited;
+      bit sending;
+      outputs = '{PORT_S, PORT_W, PORT_N, PORT_E};
+      progress("reset_core: every link input full on both VCs at a core reset");
+      for (int d = 0; d < 4; d++) drain_hold[d] = 1;
+      for (int k = 0; k < 36; k++) begin
+        for (int d = 0; d < 4; d++) void'(transit(d, outputs[d], k % 2, 8, 1));
+      end
+
+      // wait for every sender's credits
+      waited = 0;
+      sending = 1;
+      while (sending && waited < 1000) begin
+        @(negedge clk_core);
+        waited++;
+        sending = 0;
+        for (int d = 0; d < 4; d++) begin
+          if (credits[d][0] > 0 || credits[d][1] > 0) sending = 1;
+        end
+      end
+      if (sending) fail("link senders still hold credits with every output blocked");
+      wait_cycles(8);
+      core_reset(8);
+      defaults();
+      wait_cycles(4);
+
+      // time one stream per input
+      progress("reset_core: after the reset, 64 flits on both VCs through every link input at one flit per cycle");
+      for (int k = 0; k < 8; k++) begin
+        for (int d = 0; d < 4; d++) begin
+          link_packet expected;
+          void'(transit(d, outputs[d], k % 2, 8, 1));
+          expected = pool[outputs[d]][k % 2][pool[outputs[d]][k % 2].size() - 1];
+          stream.push_back(expected);
+          stream_port.push_back(d);
+        end
+      end
+      wait_quiet(600, "streams after the full-queue reset");
+      for (int d = 0; d < 4; d++) begin
+        int first;
+        int last;
+        real percent;
+        first = -1;
+        last = -1;
+        foreach (stream[i]) begin
+          if (stream_port[i] == d && stream[i].done && (first < 0 || stream[i].first_cycle < first)) first = stream[i].first_cycle;
+          if (stream_port[i] == d && stream[i].done && stream[i].done_cycle > last) last = stream[i].done_cycle;
+        end
+        percent = first < 0 ? 0.0 : 100.0 * 64.0 / real'(last - first + 1);
+        progress($sformatf("reset_core: %s to %s carried 64 flits at %0.1f%% of one flit per cycle", port_name(d), port_name(outputs[d]), percent));
+        if (percent < 99.0) fail($sformatf("%s to %s after a core reset with a full input queue: %0.1f%% of one flit per cycle (every port moves one flit per cycle when its output has credits)",
+                                           port_name(d), port_name(outputs[d]), percent));
+      end
     endtask
 
     static task test_reset_cfg();
@@ -2123,6 +2231,32 @@
         end
       end
       wait_quiet(12000, "random traffic");
+      defaults();
+      full_input_churn();
+    endtask
+
+    // Hold the north input near its 64 credits on both VCs while the south output drains
+    // at half and full rate in turns. Both VCs then often hold 32 flits in one bank while
+    // the other bank is read in consecutive cycles, and every flit must still arrive whole.
+    static task full_input_churn();
+      int rounds;
+      rounds = 100;
+      void'($value$plusargs("churn_rounds=%d", rounds));
+      progress($sformatf("random: N input kept full on both VCs, S output draining at 50%% and 100%% in turns (%0d rounds)", rounds));
+      drain_hold[PORT_S] = 1;
+      for (int k = 0; k < 40; k++) void'(transit(PORT_N, PORT_S, k % 2, WRITE_PACKET_BEATS, 1));
+      wait_cycles(300);
+      drain_hold[PORT_S] = 0;
+      for (int round = 0; round < rounds; round++) begin
+        drain_pct[PORT_S] = 50;
+        for (int c = 0; c < 50; c++) begin
+          if (c == 20) drain_pct[PORT_S] = 100;
+          while (queued_flits(PORT_N) < 150) void'(transit(PORT_N, PORT_S, $urandom_range(1), $urandom_range(WRITE_PACKET_BEATS + 1, 1), 1));
+          @(negedge clk_core);
+        end
+      end
+      drain_pct[PORT_S] = 100;
+      wait_quiet(3000, "full north input under changing drain");
     endtask
 
     // ------------------------------------------------------------------
