@@ -57,6 +57,10 @@ constraints. The design has full scan in 16 chains, split by clock domain,
 with SDFH flops. Clock gates are ICG cells behind the ``clock_gate`` wrapper,
 with the test enable on ``scan_en``. At the planning estimate of 12,400 scan
 flops, a chain holds about 775 flops, so one load takes 7.8 us at 100 MHz.
+The chains are stitched by location after placement and regrouped by clock
+leaf once the clock tree is built, which keeps most scan links between flops
+of one leaf and so keeps hold repair off them. The order of the flops in a
+chain is therefore known only from the routed database.
 
 Units
 -----

@@ -18,6 +18,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Given 50 iterations on the cts-2 database, the router spent over an hour in its ninth, while a run given
+# 10 reached zero overflow in 18 minutes.
+set global_route_iterations 10
 if {[catch {global_route -congestion_iterations $global_route_iterations -verbose \
     -congestion_report_file $report_dir/5_grt_congestion.rpt} message]} {
   write_db $build_dir/5_grt_failed.odb

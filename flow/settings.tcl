@@ -104,7 +104,6 @@ set repair_max_utilization 70
 # Capacity kept back from the global router on each layer, less on the upper layers, which carry the
 # crossbar buses and are used least
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
-set global_route_iterations 50
 set detailed_route_iterations 64
 
 # Finish
