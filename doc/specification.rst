@@ -495,8 +495,11 @@ synthesis, to come nearest 50,000 cells. That synthesis, with 8 lanes, gave
 about 112,000 cells. ``INT_LANES`` is therefore 4, the accepted value nearest
 the plan. The fixes of the second plan review added about 5,800 cells in the
 NI (the 9-beat W buffer and per-burst B counting) and about 5,000 in the
-reduction table (the ordered chains of one header), so the current RTL maps to
-118,381 cells (run place-5 in ``runs/``). Synthesis maps the design flat, so
+reduction table (the ordered chains of one header), so the RTL of
+``f89d744`` maps to 118,381 cells (run place-5 in ``runs/``). The timing
+changes of ``b01b314`` (offer registers beside the reduction table, header
+compares a cycle ahead, registered credit flags, one-hot ID counts in the
+NI) bring it to 120,617 (run place-7). Synthesis maps the design flat, so
 only flops are counted per unit; the per-unit cell counts of the earlier
 netlists are given with runs place-1 and place-2.
 

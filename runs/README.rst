@@ -85,3 +85,44 @@ placement, macros excluded.
      - not run
      - 20,071
      - `place_flat.rst <place_flat.rst>`_
+   * - place-6
+     - ``f89d744`` with the flow of ``d472a82``
+     - global and detailed placement, global route estimate
+     - -386
+     - -974
+     - not timed
+     - 206
+     - not run
+     - 20,278
+     - `full_pass.rst <full_pass.rst>`_
+   * - place-7
+     - ``b01b314`` with synthesis buffers removed at the floorplan
+     - global and detailed placement, global route estimate
+     - -552
+     - -1,447
+     - not timed
+     - not recorded
+     - not run
+     - 20,589
+     - `full_pass.rst <full_pass.rst>`_
+   * - cts-2
+     - ``f89d744`` (place-6 database), clock tree of ``423d67e``
+     - clock tree, scan order by leaf, setup and hold repair
+     - -273
+     - -1,130
+     - -62 at FF, -85 at SS
+     - not routed
+     - not run
+     - 22,478
+     - `full_pass.rst <full_pass.rst>`_
+   * - route-1
+     - ``f89d744`` (cts-2 database), route stage of ``c62ad30``
+     - global route; the first attempt (50 iterations) stalled and was
+       stopped, the second (10 iterations) reached zero overflow
+     - not reported
+     - not reported
+     - hold repair on global-route parasitics
+     - 0
+     - detailed route running when this record was written
+     - not recorded
+     - `full_pass.rst <full_pass.rst>`_

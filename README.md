@@ -10,35 +10,41 @@ ports to flits. The block is one flat level, `arles_rtr`, with 14 SRAM macros.
 
 ![Placed layout](runs/layout_place.png)
 
+The picture is the placed database of run place-6.
+
 **Status: not signed off.** The RTL, the testbench, the protocol models, the
 specification and the flow through placement are in place, and the clock-tree, route and
-finish stages are written. The clock tree has been built once (run cts-1, on the place-3
-database); detailed routing, GDS and the whole sign-off run have not been reached. Placed
-timing misses the 1.06 GHz clock by 238 ps (run place-5), so RTL freeze has not been
-declared. The figures below come from commit `f89d744` (RTL) with the flow of `f696b2b`:
-the bench figures from the sign-off front run on that RTL, the placement figures from run
-place-5. Open items are listed in `signoff/pending` and `runs/`.
+finish stages are written. The first full pass (runs place-6, cts-2 and route-1, RTL of
+`f89d744`) has built the clock tree with scan chains regrouped by clock leaf and reached
+zero overflow in global routing; detailed routing, GDS and the whole sign-off run have not
+been reached. Placed timing misses the 1.06 GHz clock by 386 ps (run place-6), so RTL freeze
+has not been declared. The RTL of `b01b314` shortens the reduction pick loop, the
+allocator's credit paths and the NI's long paths (each better at zero wire load, bench
+figures unchanged) but has not been placed with the flow of place-6. The bench figures and the
+mutant result come from the sign-off front run on the RTL of `b01b314` with the bench of
+`9db64a5`; the placement and clock-tree figures from runs place-6 and cts-2 (flow of
+`d472a82`, clock tree of `423d67e`). Open items are listed in `signoff/pending` and `runs/`.
 
 ## Targets and results
 
 | Target (Arles-RTR requirements) | Measured | Run |
 |---|---|---|
-| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | WNS -238 ps, TNS -668 ns after placement and 300 passes of setup repair (not met) | place-5 |
-| Hold at FF | -65 ps after hold repair with 17,241 cells (not met) | cts-1 on place-3 |
-| AXI4-Lite at 530 MHz, synchronous with the core clock | clk_cfg paths met after placement | place-5 |
-| Scan shift at 100 MHz | shift-mode SDC passes `signoff --early`; the 16 chains shift in simulation (`scripts/check_scan_shift.tcl`, on place-3) | early, place-3 |
-| Modes func and shift; full scan and clock gating | 26,025 flops swapped to SDFH in 16 chains (one on clk_cfg); ICG clock gates behind `clock_gate` | place-5 |
+| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | WNS -386 ps, TNS -974 ns after placement and 300 passes of setup repair (not met); -273 ps after the clock tree | place-6, cts-2 |
+| Hold at FF | -62 ps after hold repair with 10,432 cells (not met) | cts-2 |
+| AXI4-Lite at 530 MHz, synchronous with the core clock | clk_cfg paths met after placement (worst +165 ps) | place-6 |
+| Scan shift at 100 MHz | shift-mode SDC passes `signoff --early`; the 16 chains shift in simulation after their regrouping by clock leaf (`scripts/check_scan_shift.tcl` on the cts-2 database) | early, cts-2 |
+| Modes func and shift; full scan and clock gating | 26,025 flops swapped to SDFH in 16 chains (one on clk_cfg); ICG clock gates behind `clock_gate` | place-6 |
 | Uncertainty 30 ps setup, 8 ps hold | in the SDC; `signoff --early` sdc check passes | early on place-5 |
 | Port budgets 470 / 380 / 755 ps | in the SDC from the mean clock arrival; `signoff --early` passes | early on place-5 |
-| Outline 1.5:1 at 46% starting utilization | core 338.04 x 225.45 um (76,211 um2) from the synthesized area; not yet frozen | place-5 floorplan |
-| South edge and link edges | pin-order file read by the floorplan script | place-5 |
-| M1-M7 signal, M8/M9 power, a third of M7 reserved | flow settings; M7 use 17.3% in the congestion estimate | place-5 |
-| SLVT at most 25% of cells | 13.2% | place-5 |
+| Outline 1.5:1 at 46% starting utilization | core 338.04 x 225.45 um (76,211 um2) from the synthesized area; not yet frozen | place-6 floorplan |
+| South edge and link edges | pin-order file read by the floorplan script | place-6 |
+| M1-M7 signal, M8/M9 power, a third of M7 reserved | flow settings; zero overflow in global routing, M7 use 9.7% | route-1 |
+| SLVT at most 25% of cells | 13.0% | place-6 |
 | Static IR drop within 3% | not run | |
 | Head flit pin to pin at most 6 cycles | 5 cycles (`head_latency_cycles`) | bench `latency` |
 | One flit per port per cycle | 99.4% (`port_throughput_pct`, goal 99) | bench `workload` |
 | n flows merged give one flit every n-1 cycles | 100% of one flit per four cycles at five FP32 flows (`reduce_throughput_pct`, goal 99); two flows and every input pair 100% | bench `reduce` |
-| About 50,000 cells | 118,381 cells at synthesis with `INT_LANES` = 4 (see the specification, Size) | place-5 synthesis |
+| About 50,000 cells | 118,395 cells at synthesis with `INT_LANES` = 4 for the RTL of `f89d744`, 120,617 for the RTL of `b01b314` (see the specification, Size) | place-6 and place-7 synthesis |
 
 Bench runs, mutants and `signoff --early` are repeated by CI on every landing.
 
