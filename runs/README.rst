@@ -119,9 +119,9 @@ placement, macros excluded.
      - ``f89d744`` (cts-2 database), route stage of ``c62ad30``
      - global route; the first attempt (50 iterations) stalled and was
        stopped, the second (10 iterations) reached zero overflow
-     - not reported
-     - not reported
-     - hold repair on global-route parasitics
+     - -420
+     - -1,469
+     - +2.8 at FF, +11.0 at SS after 1,373 more hold cells
      - 0
      - detailed route running when this record was written
      - not recorded

@@ -149,6 +149,13 @@ zero overflow, in 15 minutes::
 
 Why the longer run stalls was not found.
 
+With global-route parasitics, hold repair found 1,307 failing endpoints and
+added 1,373 cells, after which hold is met at both corners, and setup is
+worse than the placement estimate showed::
+
+    ss: setup WNS -419.8 ps, TNS -1469.3 ns, hold WNS 11.0 ps
+    ff: setup WNS 120.4 ps, TNS 0.0 ns, hold WNS 2.8 ps
+
 Not run or not checked
 ----------------------
 

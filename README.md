@@ -29,8 +29,8 @@ mutant result come from the sign-off front run on the RTL of `b01b314` with the 
 
 | Target (Arles-RTR requirements) | Measured | Run |
 |---|---|---|
-| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | WNS -386 ps, TNS -974 ns after placement and 300 passes of setup repair (not met); -273 ps after the clock tree | place-6, cts-2 |
-| Hold at FF | -62 ps after hold repair with 10,432 cells (not met) | cts-2 |
+| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | WNS -386 ps, TNS -974 ns after placement and 300 passes of setup repair; -273 ps after the clock tree; -420 ps, TNS -1,469 ns with global-route parasitics (not met) | place-6, cts-2, route-1 |
+| Hold at FF | +2.8 ps (+11.0 ps at SS) with global-route parasitics, after 10,432 hold cells at the clock tree and 1,373 at global route; not yet on extracted parasitics | route-1 |
 | AXI4-Lite at 530 MHz, synchronous with the core clock | clk_cfg paths met after placement (worst +165 ps) | place-6 |
 | Scan shift at 100 MHz | shift-mode SDC passes `signoff --early`; the 16 chains shift in simulation after their regrouping by clock leaf (`scripts/check_scan_shift.tcl` on the cts-2 database) | early, cts-2 |
 | Modes func and shift; full scan and clock gating | 26,025 flops swapped to SDFH in 16 chains (one on clk_cfg); ICG clock gates behind `clock_gate` | place-6 |
