@@ -117,12 +117,14 @@ placement, macros excluded.
      - `full_pass.rst <full_pass.rst>`_
    * - route-1
      - ``f89d744`` (cts-2 database), route stage of ``c62ad30``
-     - global route; the first attempt (50 iterations) stalled and was
-       stopped, the second (10 iterations) reached zero overflow
+     - global route and hold repair; the first attempt (50 iterations)
+       stalled and was stopped, the second (10 iterations) reached zero
+       overflow; detailed route stopped on memory
      - -420
      - -1,469
      - +2.8 at FF, +11.0 at SS after 1,373 more hold cells
      - 0
-     - detailed route running when this record was written
+     - detailed route stopped at 20% of its first iteration (42 GB of
+       memory), 0 violations so far
      - not recorded
      - `full_pass.rst <full_pass.rst>`_

@@ -156,6 +156,17 @@ worse than the placement estimate showed::
     ss: setup WNS -419.8 ps, TNS -1469.3 ns, hold WNS 11.0 ps
     ff: setup WNS 120.4 ps, TNS 0.0 ns, hold WNS 2.8 ps
 
+Detailed routing (10 threads) started from that database and was stopped at
+20% of its first iteration, with no violations reported so far, because it
+had taken 42 GB of the machine's 48 GB and was still growing::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:04:15, memory = 23620.11 (MB).
+    Completing 20% with 0 violations.
+    elapsed time = 00:11:15, memory = 41285.16 (MB).
+
+How the router's memory depends on its thread count was not measured.
+
 Not run or not checked
 ----------------------
 

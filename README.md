@@ -16,7 +16,7 @@ The picture is the placed database of run place-6.
 specification and the flow through placement are in place, and the clock-tree, route and
 finish stages are written. The first full pass (runs place-6, cts-2 and route-1, RTL of
 `f89d744`) has built the clock tree with scan chains regrouped by clock leaf and reached
-zero overflow in global routing; detailed routing, GDS and the whole sign-off run have not
+zero overflow in global routing; detailed routing (stopped on memory), GDS and the whole sign-off run have not
 been reached. Placed timing misses the 1.06 GHz clock by 386 ps (run place-6), so RTL freeze
 has not been declared. The RTL of `b01b314` shortens the reduction pick loop, the
 allocator's credit paths and the NI's long paths (each better at zero wire load, bench
