@@ -165,7 +165,10 @@ had taken 42 GB of the machine's 48 GB and was still growing::
     Completing 20% with 0 violations.
     elapsed time = 00:11:15, memory = 41285.16 (MB).
 
-How the router's memory depends on its thread count was not measured.
+A second detailed route of the saved database with 4 threads reached 10% of
+its first iteration at 19.4 GB (10 threads: 23.6 GB), so the memory follows
+the routing progress far more than the thread count. It was stopped there.
+The cause of the growth was not found.
 
 Not run or not checked
 ----------------------
