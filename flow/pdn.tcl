@@ -32,26 +32,87 @@ set band_start [lindex $stripes 1 1]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 puts [format "M7 stripes every %.3f um, free bands %.3f um wide from x = %.3f" $period $band_width $band_start]
 
-# Rails joined by stacked vias to M9 straps in the free bands. The straps alternate between the nets
-# across each band, so any header macro or channel inside a band has one strap of each net across it.
-# M8 runs parallel to the rails and would block the stacks of the other net, so M8 straps lie over the
-# macros only.
+# Rails joined by stacked vias to M9 straps in the free bands
+# Each band has eight strap slots, alternating between the nets. A stack drops from every slot in use to
+# every rail of its net and takes M3 to M8 tracks at each rail, so a band uses one slot of each net: the
+# pair at its middle, plus one of each net across every header macro and inside every channel between
+# macros, whose rails have no other feed. With all eight slots in use, the first pass of the detailed
+# router left 101,361 violations, most of them beside the stacks (run route-6).
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 set first [expr {fmod($band_start - $core_left, $period)}]
-set straps [expr {int(round($band_width / $strap_spacing_m9))}]
+set slots [expr {int(round($band_width / $strap_spacing_m9))}]
+set slot_origin [expr {$core_left + $first + ($band_width - $slots * $strap_spacing_m9) / 2 + 0.5 * $strap_spacing_m9}]
 set last_stripe [lindex $stripes end 0]
-for {set position 0} {$position < $straps} {incr position 2} {
-  set center [expr {$first + ($band_width - $straps * $strap_spacing_m9) / 2 + ($position + 0.5) * $strap_spacing_m9}]
-  # Stop short of the last stripe, which the floorplan may have widened into the last band
-  set pairs 0
-  while {$core_left + $center + $pairs * $period + $strap_spacing_m9 + $strap_width / 2 < $last_stripe} {
-    incr pairs
+
+# Collect the spans that need a strap of each net: header macros and the channels between macros
+set macro_boxes {}
+set spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set macro [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  lappend macro_boxes $macro
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend spans [list [expr {[lindex $macro 0] + $strap_width / 2}] [expr {[lindex $macro 2] - $strap_width / 2}]]
   }
-  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_spacing_m9 - $strap_width}] \
-    -pitch $period -offset $center -starts_with POWER -extend_to_boundary -number_of_straps $pairs
 }
+foreach left $macro_boxes {
+  foreach right $macro_boxes {
+    lassign $left a1 b1 a2 b2
+    lassign $right c1 d1 c2 d2
+    set gap [expr {$c1 - $a2}]
+    if {$gap <= 0 || $gap >= $period || min($b2, $d2) + 2 * $macro_halo <= max($b1, $d1)} continue
+    lappend spans [list [expr {$a2 + $macro_halo + $strap_width / 2}] [expr {$c1 - $macro_halo - $strap_width / 2}]]
+  }
+}
+
+# Pick the slots: the middle pair of every band, and the slot of each net nearest the middle of each span
+set slot_count [expr {int(floor(($last_stripe - $slot_origin) / $period)) + 1}]
+set picked {}
+for {set k [expr {int(floor(($core_left - $slot_origin) / $period))}]} {$k < $slot_count} {incr k} {
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    set center [expr {$slot_origin + $k * $period + $slot * $strap_spacing_m9}]
+    set low [expr {$center - $strap_width / 2}]
+    set high [expr {$center + $strap_width / 2}]
+    if {$low < $core_left || $high > $last_stripe} continue
+    lappend candidates($k) [list $slot $center]
+  }
+}
+foreach k [array names candidates] {
+  set band_middle [expr {$slot_origin + $k * $period + ($slots - 1) * $strap_spacing_m9 / 2}]
+  lappend spans [list $band_middle $band_middle]
+}
+foreach span $spans {
+  lassign $span low high
+  set middle [expr {($low + $high) / 2}]
+  foreach net {0 1} {
+    set best {}
+    foreach k [array names candidates] {
+      foreach candidate $candidates($k) {
+        lassign $candidate slot center
+        if {$slot % 2 != $net} continue
+        # A band's middle pair takes the nearest slot of each net, a span only a slot inside it.
+        if {$low != $high && ($center < $low || $center > $high)} continue
+        set distance [expr {abs($center - $middle)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $center]
+        }
+      }
+    }
+    if {$best eq {}} {
+      error [format "no strap slot of %s fits between x = %.3f and %.3f" [lindex {VDD VSS} $net] $low $high]
+    }
+    dict set picked [format %.3f [lindex $best 1]] $net
+  }
+}
+dict for {center net} $picked {
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -nets [lindex {VDD VSS} $net] \
+    -offset [expr {$center - $core_left}] -pitch $period -number_of_straps 1 -extend_to_boundary
+}
+puts "M9 straps in [dict size $picked] of [expr {[llength [concat {*}[lmap k [array names candidates] {set candidates($k)}]]]}] slots"
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns $via_stack_columns -cut_pitch $stack_cut_pitch
 

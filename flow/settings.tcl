@@ -78,7 +78,7 @@ set strap_width 0.8
 set strap_spacing_m9 2.0
 set m8_strap_width 1.0
 set m8_strap_pitch 6.0
-set via_stack_columns 4
+set via_stack_columns 2
 # The V8 cuts set the pitch of every via array in a stack to M9.
 set stack_cut_pitch 0.114
 
