@@ -36,8 +36,12 @@ write_db $build_dir/5_grt.odb
 unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {expr {"*/$cell"}}]]
 estimate_parasitics -global_routing
 set cells_before [llength [$block getInsts]]
+# On the route-5 database the repair took hold TNS from -6.4 ns to -0.23 ns in 400 iterations, at
+# about 8 s each, and from iteration 470 on added a buffer each time on one endpoint without gain, so
+# it is capped to end within the stage's time.
+set hold_repair_iterations 400
 repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent \
-  -max_utilization $repair_max_utilization -verbose
+  -max_utilization $repair_max_utilization -max_iterations $hold_repair_iterations -verbose
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 if {$hold_buffers > 0} {
   global_route -start_incremental
