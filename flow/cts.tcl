@@ -233,8 +233,11 @@ if {$setup_repair_iterations > 0} {
 # the dont-use list bars are freed for this step.
 unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {expr {"*/$cell"}}]]
 set cells_before [llength [$block getInsts]]
+# On the place-13 database the repair reached -0.29 ns of TNS in 8,000 iterations and then added buffers
+# for over 2,000 more without gain, on one SRAM input (run cts-7), so it is capped there.
+set hold_repair_iterations 8000
 repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent \
-  -max_utilization $repair_max_utilization -verbose
+  -max_utilization $repair_max_utilization -max_iterations $hold_repair_iterations -verbose
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "Hold repaired by [expr {[clock seconds] - $start}] s with $hold_buffers new cells"
 
