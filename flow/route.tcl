@@ -7,11 +7,11 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Detailed route
-# The router's own layer range would include M8 and M9, which carry the grid only.
+# Hold the router to the signal layers: M8 and M9 carry the grid only.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set start [clock seconds]
-set route_layers [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]]
 detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $detailed_route_iterations \
-  {*}$route_layers -verbose 1
+  -verbose 1
 puts "Detailed route done in [expr {[clock seconds] - $start}] s"
 
 # Check antennas and repair them with jumpers
@@ -20,7 +20,7 @@ set antennas [check_antennas -report_file $report_dir/6_route_antenna.txt]
 if {$antennas > 0} {
   repair_antennas -jumper_only
   detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter $detailed_route_iterations \
-    {*}$route_layers -verbose 1
+    -verbose 1
   set antennas [check_antennas -report_file $report_dir/6_route_antenna.txt]
 }
 write_db $build_dir/6_route.odb
