@@ -57,6 +57,9 @@ module ni_respond
   logic b_send;
   logic r_start;
   logic r_stray;
+  logic r_offer;
+  logic b_offer;
+  logic head_read;
   logic grant_b;
   logic grant_head;
   logic grant_beat;
@@ -74,6 +77,14 @@ module ni_respond
   assign r_start = r_valid && idle && !read_drop && r_hit;
   assign r_stray = r_valid && idle && !read_drop && !r_hit;
 
+  // choose the head kind from the offers alone
+  // The turn is taken by an offered B or R before its table lookup is known, so that the flit
+  // fields select without the lookup hits. A stray or posted B, or a stray R, keeps the slot
+  // for the cycle in which it is dropped or counted, and the other kind waits one cycle.
+  assign r_offer = r_valid && idle && !read_drop;
+  assign b_offer = b_valid && !b_busy;
+  assign head_read = turn ? r_offer : !b_offer;
+
   // grant releases first, then B and R in turn at packet boundaries
   // A release goes ahead of every response, so that the wide flit select and
   // the barrier's AW take do not wait for the response table lookups. A root
@@ -84,13 +95,8 @@ module ni_respond
     grant_release = 1'b0;
     if (idle && load) begin
       grant_release = release_valid;
-      if (turn == 1'b1) begin
-        grant_head = !release_valid && r_start;
-        grant_b = !release_valid && !r_start && b_send;
-      end else begin
-        grant_b = !release_valid && b_send;
-        grant_head = !release_valid && !b_send && r_start;
-      end
+      grant_head = !release_valid && head_read && r_start;
+      grant_b = !release_valid && !head_read && b_send;
     end
   end
 
@@ -109,7 +115,7 @@ module ni_respond
     next_flit.last = 1'b1;
     next_flit.side = {KIND_WRITE_RESP, OP_UNICAST, 8'h00, tile_y, tile_x, b_source};
     next_flit.data = {250'd0, b_resp, b_id};
-    if (grant_head) begin
+    if (head_read) begin
       next_flit.last = 1'b0;
       next_flit.side = {KIND_READ_RESP, OP_UNICAST, 8'h00, tile_y, tile_x, r_source};
       next_flit.data = {252'd0, r_id};
