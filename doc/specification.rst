@@ -429,6 +429,16 @@ which includes each macro's Liberty power (about 4.7 mW per data macro and
 macro added on top. The grid pitch is sized for that sum, with a strap of
 each net across every header macro.
 
+Each free band between the reserved M7 stripes has eight M9 strap slots,
+2 um apart, alternating between the nets. A strap takes a slot only where
+rails need it: the middle pair of each band, one of each net across every
+header macro, and one of each net inside every channel between two macros,
+whose rails have no other feed. Every strap drops a stacked via of two cut
+columns to each rail of its net, and to the M4 supply pins of each macro
+that it crosses, where M8 straps complete the mesh. With every slot in use
+the stacks blocked M3 to M8 every 2 um, and the detailed router's first pass
+left nearly twice the violations (runs route-6 and route-7).
+
 ``clk_core`` enters at the middle of the south edge. The SRAM clock pins hang
 on the register tree. Clock wires use M5 to M7 with a double-width,
 double-spacing rule on the trunk.
@@ -539,6 +549,23 @@ The frozen RTL does not yet meet the core clock after placement. Its last two
 changes (copies of the lookup header, and the registered table part of the
 head-pair rule) were made for the worst paths of the placed netlist, and
 their placed figures are in the run records.
+
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``3ea10c8``
+     - The NI's response flit selects its head fields by the turn and the
+       offered B and R, not by the R lookup. A stray R, or a stray or
+       posted B, keeps the turn for the cycle in which it is dropped or
+       counted.
+     - Placement reports of the frozen RTL: the worst path of place-14
+       (-107 ps) and six of the 50 worst endpoints of place-15 ended at
+       ``ni_rsp_flit``.
 
 Throughput
 ----------

@@ -321,3 +321,36 @@ placement, macros excluded.
      - 101,361 after the first pass (router's own check)
      - as cts-6
      - `second_pass.rst <second_pass.rst>`_
+   * - place-15
+     - ``d2bf9c0`` (frozen), flow of ``49ddb57`` (grid of ``eb835f0``),
+       repair cap 300
+     - global and detailed placement with repair
+     - -98.8
+     - -10.7
+     - not timed
+     - 6 (estimate)
+     - not run
+     - 37,410 with macros (48%)
+     - `grid_pass.rst <grid_pass.rst>`_
+   * - place-16
+     - ``d2bf9c0`` with the NI response change of ``3ea10c8`` and two
+       input-queue changes (not kept), flow of ``092ae39``, repair cap 300
+     - global and detailed placement with repair
+     - -102.0
+     - -20.5
+     - not timed
+     - 3 (estimate)
+     - not run
+     - 37,350 with macros (48%)
+     - `grid_pass.rst <grid_pass.rst>`_
+   * - cts-7
+     - ``2361469`` (place-13 database with the grid of ``eb835f0`` built on
+       it), stage scripts of ``092ae39`` run outside make
+     - clock tree, hold repair capped at 8,000 iterations
+     - -227.3
+     - -221.6
+     - -16.4 ps SS, -23.1 ps FF
+     - not routed
+     - not run
+     - +10,419 hold cells
+     - `grid_pass.rst <grid_pass.rst>`_
