@@ -62,13 +62,13 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth | $(LIBS)
 	@mkdir -p $(LOGS)
 	$(YOSYS) -c flow/synth.tcl -l $(LOGS)/1_synth.log > /dev/null
 
-$(STAMPS)/floorplan: flow/floorplan.tcl flow/pin_order.tcl $(SETUP) $(BUILD)/1_synth.v FORCE
+$(STAMPS)/floorplan: flow/floorplan.tcl flow/pin_order.tcl flow/channels.tcl $(SETUP) $(BUILD)/1_synth.v FORCE
 	$(stamp)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
 
-$(STAMPS)/pdn: flow/pdn.tcl $(SETUP) $(BUILD)/2_floorplan.odb FORCE
+$(STAMPS)/pdn: flow/pdn.tcl flow/channels.tcl $(SETUP) $(BUILD)/2_floorplan.odb FORCE
 	$(stamp)
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
@@ -124,6 +124,12 @@ $(STAMPS)/finish: flow/finish.tcl flow/tree.tcl $(SETUP) $(BUILD)/6_route.odb FO
 
 $(BUILD)/6_final.gds: $(STAMPS)/finish
 	timeout $(FINISH_TIME) $(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl
+
+# Hand-off views: a Liberty model for each corner, abstract LEF, netlist, parasitics, GDS and constraints
+.PHONY: views
+views: $(BUILD)/6_final.gds
+	VIEW_CORNER=ss $(OPENROAD) -log $(LOGS)/views_ss.log flow/views.tcl
+	VIEW_CORNER=ff $(OPENROAD) -log $(LOGS)/views_ff.log flow/views.tcl
 
 # Floorplan rules on the placed database
 check-floorplan: $(BUILD)/4_place.odb

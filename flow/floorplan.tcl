@@ -1,5 +1,6 @@
 # Arles-RTR floorplan
 source flow/setup.tcl
+source flow/channels.tcl
 load_design $build_dir/1_synth.v
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -268,30 +269,23 @@ foreach inst [$block getInsts] {
 # Rails between two macros that face each other across a narrow channel reach the grid only through
 # M9 straps inside that channel, so each such channel needs a strap of each net in a free band.
 proc channels_fed {boxes phase} {
-  global core_margin m7_first m7_pitch period stripe_width macro_halo strap_width strap_spacing_m9
+  global core_margin m7_first m7_pitch period stripe_width strap_spacing_m9
   set origin [expr {$m7_first - $m7_pitch / 2 + $phase * $m7_pitch - $core_margin + $stripe_width}]
   set band_width [expr {$period - $stripe_width}]
-  foreach left $boxes {
-    foreach right $boxes {
-      lassign $left a1 b1 a2 b2
-      lassign $right c1 d1 c2 d2
-      set gap [expr {$c1 - $a2}]
-      if {$gap <= 0 || $gap >= $period || min($b2, $d2) + 2 * $macro_halo <= max($b1, $d1)} continue
-      set low [expr {$a2 + $macro_halo + $strap_width / 2}]
-      set high [expr {$c1 - $macro_halo - $strap_width / 2}]
-      set nets {}
-      set straps [expr {int(round($band_width / $strap_spacing_m9))}]
-      for {set k [expr {int(floor(($low - $origin) / $period))}]} {$origin + $k * $period <= $high} {incr k} {
-        for {set offset 0} {$offset < $straps} {incr offset} {
-          set center [expr {$origin + $k * $period + ($band_width - $straps * $strap_spacing_m9) / 2 + ($offset + 0.5) * $strap_spacing_m9}]
-          if {$center >= $low && $center <= $high} {
-            lappend nets [expr {$offset % 2}]
-          }
+  set straps [expr {int(round($band_width / $strap_spacing_m9))}]
+  foreach channel [macro_channels $boxes $period] {
+    lassign $channel low high
+    set nets {}
+    for {set k [expr {int(floor(($low - $origin) / $period))}]} {$origin + $k * $period <= $high} {incr k} {
+      for {set offset 0} {$offset < $straps} {incr offset} {
+        set center [expr {$origin + $k * $period + ($band_width - $straps * $strap_spacing_m9) / 2 + ($offset + 0.5) * $strap_spacing_m9}]
+        if {$center >= $low && $center <= $high} {
+          lappend nets [expr {$offset % 2}]
         }
       }
-      if {0 ni $nets || 1 ni $nets} {
-        return 0
-      }
+    }
+    if {0 ni $nets || 1 ni $nets} {
+      return 0
     }
   }
   return 1

@@ -1,5 +1,6 @@
 # Arles-RTR power grid
 source flow/setup.tcl
+source flow/channels.tcl
 load_design $build_dir/2_floorplan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,15 +60,7 @@ foreach inst [$block getInsts] {
     lappend spans [list [expr {[lindex $macro 0] + $strap_width / 2}] [expr {[lindex $macro 2] - $strap_width / 2}]]
   }
 }
-foreach left $macro_boxes {
-  foreach right $macro_boxes {
-    lassign $left a1 b1 a2 b2
-    lassign $right c1 d1 c2 d2
-    set gap [expr {$c1 - $a2}]
-    if {$gap <= 0 || $gap >= $period || min($b2, $d2) + 2 * $macro_halo <= max($b1, $d1)} continue
-    lappend spans [list [expr {$a2 + $macro_halo + $strap_width / 2}] [expr {$c1 - $macro_halo - $strap_width / 2}]]
-  }
-}
+set spans [concat $spans [macro_channels $macro_boxes $period]]
 
 # Pick the slots: the middle pair of every band, and the slot of each net nearest the middle of each span
 set slot_count [expr {int(floor(($last_stripe - $slot_origin) / $period)) + 1}]
