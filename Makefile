@@ -147,7 +147,7 @@ clean:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES := 8
 
-.PHONY: bench front early model picture ci
+.PHONY: bench front early model picture picture-final ci
 
 # Lock, design, bench, mutants and coverage of the RTL (coverage from RTL freeze on)
 front:
@@ -195,6 +195,10 @@ picture: $(BUILD)/4_place.odb
 	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/4_place.odb $(BUILD)/4_place.def > $(BUILD)/write_def.tcl
 	$(OPENROAD) $(BUILD)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/4_place.def runs/layout_place.png
+
+# Layout picture of the routed database
+picture-final: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/6_final.def runs/layout_route.png
 
 # The test command of the README
 # The placement's setup repair is capped at 300 iterations here, to hold CI's run time; the flow's own

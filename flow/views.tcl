@@ -27,6 +27,14 @@ puts "Wrote $view_dir/${design_top}_$corners.lib"
 
 # Abstract, netlist and parasitics, once
 if {$corners eq "ss"} {
+  # Leave the reserved M7 stripes open in the abstract: the tile routes its buses there. The
+  # stripes are routing blockages of this database only, and this session writes no database.
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $view_dir/$design_top.lef
   file copy -force $build_dir/6_final.v $view_dir/$design_top.v
   file copy -force $build_dir/6_final.spef $view_dir/$design_top.spef
