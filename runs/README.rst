@@ -354,3 +354,15 @@ placement, macros excluded.
      - not run
      - +10,419 hold cells
      - `grid_pass.rst <grid_pass.rst>`_
+   * - route-7
+     - ``2361469`` (cts-7 database), stage scripts of ``2a67e78`` run outside
+       make, ``ARLES_DR_ITERATIONS=0``, 13 threads
+     - global route (hold repair stopped), detailed route first pass,
+       filler, GDS, extraction
+     - -450.7 (extracted)
+     - -707.3 (extracted)
+     - -132.2 ps SS, -120.7 ps FF (extracted)
+     - 0 (global)
+     - 56,711 (router's own check)
+     - as cts-7
+     - `grid_pass.rst <grid_pass.rst>`_

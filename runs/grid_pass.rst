@@ -163,3 +163,50 @@ iteration the capped repair would have taken close to an hour, so it was
 stopped and the detailed router started from the database written before
 it, as in route-6. The routed database therefore carries the tree stage's
 hold repair only.
+
+Detailed route (route-7)
+------------------------
+
+A first attempt with three optimization iterations on 10 threads finished
+its first pass in 53 minutes with 56,711 violations, and its first
+iteration ran at about 4 minutes per tenth. Three iterations would have
+ended past the working window, so it was stopped, and the route stage ran
+again with ``ARLES_DR_ITERATIONS=0`` (the first pass only) on 13 threads.
+The pass took 40 minutes, with pin access 7 minutes ahead of it, and peaked
+at 47.7 GB::
+
+    [INFO DRT-0199]   Number of violations = 56711.
+    Total wire length = 1984306 um.
+
+    Viol/Layer        M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl          0      0      0      0      0    473      0    359      0    235      0    128      0
+    EOL                0      0   2365      0    540      0    438      0     96      0    129      0     11
+    Metal Spacing    731      0   1123      0   1421      0    411      0    503      0   2485      0     96
+    Recheck           24      0   9194      0   5774      0   1516      0    440      0    258      0     16
+    Rect Only          0      0      0      0      0      0      0      0    345      0      5      0      0
+    Short              0      1   3614    124   1930     28    806     36    383     43    797    106    138
+    eolKeepOut         0      0  14223      0   1678      0   2081      0    659      0    581      0    366
+
+Against route-6's first pass (101,361), shorts on M3 fell from 10,615 to
+1,930, spacing on M6 from 7,378 to 2,485, and cut spacing on V3 to V6 from
+3,808 to 1,195, so the stacks were the cause of most of those. M2 did not
+change: 14,223 end-of-line keep-outs (14,319 before), 9,194 rechecks
+(9,420) and 3,614 shorts (3,768). Binned in 20 um squares, the M2 markers
+of the report spread over the whole logic area, densest in the center where
+the crossbar and the reduction unit sit (up to 553 in one square) and
+absent over the macros. They follow the cell and pin density, not the
+grid, and are the first item for the next pass.
+
+Finish (route-7)
+----------------
+
+Filler, GDS and extraction took 12 minutes. With extracted parasitics at
+both corners, and with the hold repair of the global route stage skipped::
+
+    ss: setup WNS -450.7 ps, TNS -707.3 ns, hold WNS -132.2 ps
+    ff: setup WNS 100.2 ps, TNS 0.0 ns, hold WNS -120.7 ps
+
+clk_core now reaches its registers between 344 and 606 ps at SS (262 ps of
+skew), and 4,252 pins break the slew limit. Both follow from the detours
+and shorts of a first routing pass: this database shows every class of
+violation, and its timing is not a measure of the design.
