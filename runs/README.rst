@@ -366,3 +366,15 @@ placement, macros excluded.
      - 56,711 (router's own check)
      - as cts-7
      - `grid_pass.rst <grid_pass.rst>`_
+   * - signoff-1
+     - route-7's database, checkout of ``2a67e78`` with the reduction table
+       of ``2361469``
+     - whole sign-off run, stopped at 1 h 50 min before its power, IR,
+       routing and SDC checks reported
+     - -450.7 (SS)
+     - -697.5
+     - -104.4 ps SS, -99.4 ps FF
+     - as route-7
+     - 25 of 28 judged rules fail on 161 of 805 windows
+     - as cts-7
+     - `grid_pass.rst <grid_pass.rst>`_

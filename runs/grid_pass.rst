@@ -210,3 +210,52 @@ clk_core now reaches its registers between 344 and 606 ps at SS (262 ps of
 skew), and 4,252 pins break the slew limit. Both follow from the detours
 and shorts of a first routing pass: this database shows every class of
 violation, and its timing is not a measure of the design.
+
+Whole sign-off (signoff-1) and project checks
+---------------------------------------------
+
+``signoff run signoff/arles_rtr.toml -j 13 --record`` ran on route-7's
+database from a checkout of ``2a67e78`` with the reduction table of
+``2361469``, so that the RTL matches the netlist. The project's own checks
+ran beside it on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, bench, coverage, mutants
+     - pass
+   * - equiv, gatesim, crossings
+     - pass
+   * - rtl
+     - pass on the design; fails only because the open row from signoff-0
+       no longer matches a failure (9 of 86,436 compare points rest on
+       20,000 random cycles, not a proof)
+   * - grid, placement, macros
+     - pass
+   * - parasitics, corners
+     - pass on the design; fail only on stale open rows
+   * - slack
+     - setup at SS -450.7 ps (7,929 of 56,363 endpoints), output setup
+       -143.9 ps, hold -104.4 ps at SS and -99.4 ps at FF (2,688 endpoints)
+   * - electrical
+     - slew over 320 ps at 4,145 pins at SS, capacitance at 8 pins
+   * - drc
+     - 25 of 28 judged rules fail on 161 of 805 windows (M4 to M6 bends
+       and spacing, clustered near (212, 92), and M2 and M3 corner spacing)
+   * - lvs
+     - 2,922 shorts, VDD to VSS among them
+   * - scan shift (``scripts/check_scan_shift.tcl``)
+     - pass: 16 chains, 26,680 scan flops
+   * - four-state run (``scripts/check_four_state.tcl``)
+     - pass
+   * - ``scripts/check_targets.tcl``
+     - SLVT 13.4%, utilization and M7 stripes pass; 2 signal nets in a
+       stripe and 142.5 ps of clk_core skew fail
+
+The run was stopped at 1 h 50 min, while it was still auditing the timing
+of the shift mode, because the working window ended. The SDC, constraint
+and exception checks, clocks, power, IR drop, routing and the record had not
+reported, so ``runs/signoff.csv`` got no row and static IR drop is still
+unmeasured.
