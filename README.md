@@ -28,7 +28,7 @@ database of place-13 (RTL of `2361469`, one change before the freeze) with the n
 built on it, the committed stage scripts run outside make, and the detailed router stopped
 after its first pass. The whole sign-off run on it (signoff-1) passes lock, design, size, structure, bench, coverage, mutants, equivalence, gate-level simulation, crossings, grid, placement and macros, and fails timing, electrical, drc and lvs, most of that from the shorts and detours of a first routing pass and from a skipped hold repair; `signoff/pending` lists each miss with its figure. Its remaining checks (the SDC, constraint and exception checks, clocks, power, IR drop, routing and the record) had not finished when the working window ended, and the run was stopped, so static IR drop is still unmeasured. The bench figures, mutants and coverage
 come from sign-off runs on the RTL of `3ea10c8`; the flow figures name their run and RTL.
-The figures here are those of commit `RECORD_COMMIT`. `runs/` has the records and
+The figures here are those of commit `28f464a`. `runs/` has the records and
 `signoff/pending` every open item.
 
 ## Targets and results
