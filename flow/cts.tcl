@@ -173,6 +173,10 @@ foreach {iterm net} $macro_clocks {
 puts "Clocked [expr {[llength $macro_clocks] / 2}] SRAM clock pins through $sram_buffers buffers"
 global_connect
 
+# Delay the early branches of clk_core to its median register
+set_propagated_clock [all_clocks]
+balance_clock clk_core ss $clock_delay_buffer $clock_delay_stage
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set cfg_port [lindex [get_property [get_clocks clk_cfg] sources] 0]

@@ -103,6 +103,8 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layers {M5 M6 M7}
 set clock_trunk_width 2.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+# A BUFx4 stage with one load delays its branch by about 23 ps at SS (probe bal-3).
+set clock_delay_stage 23.0
 set clock_balance_corner ff
 # After the tree each repair iteration times both corners with propagated clocks, about 3 a minute
 # (run cts-3), and a cap of 150 did not stop it (cts-4 passed 180 after an hour), so setup repair is

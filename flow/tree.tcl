@@ -63,3 +63,165 @@ proc join_regions {} {
     }
   }
 }
+
+# Clock arrival in ps at each register clock pin of a clock, keyed by the pin's database name
+proc clock_sink_arrivals {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $corner]} continue
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+      [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return $arrivals
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Register clock pins below a net, through buffers and gates
+proc clock_sinks_below {net arrivals} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $arrivals $name]} {
+        lappend sinks $name
+        continue
+      }
+      if {[clock_input [$iterm getInst]] eq "NULL"} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Clock input of a tree buffer or a clock gate, or NULL for any other cell
+proc clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[string match BUF* $master]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $iterm
+      }
+    }
+  }
+  return NULL
+}
+
+# Put a chain of delay buffers ahead of one clock input pin
+proc delay_clock_pin {iterm count buffer_cell} {
+  global clock_balance_buffers
+  set block [ord::get_db_block]
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer_name clock_balance_[incr clock_balance_buffers]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] -location $location \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    [$iterm getNet] setSigType CLOCK
+  }
+}
+
+# Delay the early branches of a clock to its median register
+# The tree builder balances gated branches against free ones coarsely. After the tree of place-18 the
+# gated branches were clocked 50 to 80 ps ahead of the median register, and the worst setup paths
+# captured there (probe tree-3). Each gate, and then each leaf, whose registers are early by most of a
+# buffer's delay gets a chain of buffers at its clock input. The count for every branch comes from
+# one timing of the tree, and the leaves are timed once more after the gates.
+proc balance_clock {clock corner buffer_cell stage} {
+  global clock_balance_buffers
+  set clock_balance_buffers 0
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrivals [clock_sink_arrivals $clock $corner]
+  set target [median [dict values $arrivals]]
+  puts [format "%s at %s: %d registers, median arrival %.1f ps" $clock $corner [dict size $arrivals] $target]
+
+  # Delay early gates
+  set gates 0
+  set shifted {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_input [$inst findITerm CLK]
+    set output [$inst findITerm GCLK]
+    if {[$clock_input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sinks [clock_sinks_below [$output getNet] $arrivals]
+    if {![llength $sinks]} continue
+    set early [expr {$target - [mean [lmap sink $sinks {dict get $arrivals $sink}]]}]
+    set count [expr {int(round($early / $stage))}]
+    if {$count < 1} continue
+    delay_clock_pin $clock_input $count $buffer_cell
+    incr gates
+    lappend shifted $sinks $count $early
+  }
+  puts "Delayed $gates gates with $clock_balance_buffers buffers"
+
+  # Measure one stage's delay from the shifted gates
+  estimate_parasitics -placement
+  set arrivals_after [clock_sink_arrivals $clock $corner]
+  set moved {}
+  foreach {sinks count early} $shifted {
+    set before [mean [lmap sink $sinks {dict get $arrivals $sink}]]
+    set after [mean [lmap sink $sinks {dict get $arrivals_after $sink}]]
+    lappend moved [expr {($after - $before) / $count}]
+  }
+  if {[llength $moved]} {
+    set stage [mean $moved]
+    puts [format "One delay stage moves a gate's registers by %.1f ps" $stage]
+  }
+  if {$stage <= 0} {
+    error "a delay stage at a clock gate does not delay its registers"
+  }
+  set arrivals $arrivals_after
+
+  # Delay early leaves
+  set leaves [dict create]
+  dict for {name time} $arrivals {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "clock pin $name not found in the database"
+    }
+    dict lappend leaves [$iterm getNet] $time
+  }
+  set leaf_count 0
+  set before_leaves $clock_balance_buffers
+  dict for {net times} $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set clock_input [clock_input [$driver getInst]]
+    if {$clock_input eq "NULL"} continue
+    set count [expr {int(round(($target - [mean $times]) / $stage))}]
+    if {$count < 1} continue
+    delay_clock_pin $clock_input $count $buffer_cell
+    incr leaf_count
+  }
+  puts "Delayed $leaf_count leaves with [expr {$clock_balance_buffers - $before_leaves}] buffers"
+
+  estimate_parasitics -placement
+  set final [lsort -real [dict values [clock_sink_arrivals $clock $corner]]]
+  set last [expr {[llength $final] - 1}]
+  puts [format "%s at %s after balancing: %.1f to %.1f ps, 1st to 99th percentile %.1f to %.1f ps" $clock \
+    $corner [lindex $final 0] [lindex $final end] [lindex $final [expr {$last / 100}]] \
+    [lindex $final [expr {$last * 99 / 100}]]]
+}
