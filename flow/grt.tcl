@@ -32,6 +32,15 @@ if {[catch {global_route -congestion_iterations $global_route_iterations -verbos
 puts "Global route done in [expr {[clock seconds] - $start}] s"
 write_db $build_dir/5_grt.odb
 
+# Repair slew and capacitance on the routed wires
+# Nets that come out longer than placement estimated keep their placement-sized drivers. On the cts-10
+# database an AND3x1 drove 28 fF at 444 ps of slew into the offload register (run grt-11). Setup repair
+# is left out here: on the same database it had not ended its first 6,925 endpoints in 22 minutes.
+estimate_parasitics -global_routing
+set cells_before [llength [$block getInsts]]
+repair_design -max_utilization $repair_max_utilization
+set design_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
 # Repair hold again on the routed wires, and legalize and reroute what moved
 unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {expr {"*/$cell"}}]]
 estimate_parasitics -global_routing
@@ -45,7 +54,7 @@ set hold_repair_iterations 400
 repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent \
   -max_utilization $repair_max_utilization -max_iterations $hold_repair_iterations -verbose
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-if {$hold_buffers > 0} {
+if {$hold_buffers > 0 || $design_buffers != 0} {
   global_route -start_incremental
   join_regions
   detailed_placement
@@ -58,5 +67,5 @@ write_db $build_dir/5_grt.odb
 
 # Report timing at global route
 estimate_parasitics -global_routing
-report_stage 5_grt [list "hold repair: $hold_buffers cells added" "runtime: [expr {[clock seconds] - $start}] s"]
+report_stage 5_grt [list "design repair: $design_buffers cells added" "hold repair: $hold_buffers cells added" "runtime: [expr {[clock seconds] - $start}] s"]
 puts [exec cat $report_dir/5_grt_summary.txt]
