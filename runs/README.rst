@@ -546,3 +546,67 @@ placement, macros excluded.
      - not run
      - +1,264 hold cells
      - `tree_skew.rst <tree_skew.rst>`_
+   * - place-20
+     - ``4fd3dee``, ``make`` on ``daf66ba``, the flow's repair cap, 12 threads
+     - global and detailed placement, repair, global route estimate
+     - -58.1
+     - -38.8
+     - not timed
+     - 15 (estimate)
+     - not run
+     - 37,346 (48%)
+     - `signoff_pass.rst <signoff_pass.rst>`_
+   * - cts-10
+     - ``4fd3dee`` (place-20 database), ``make cts`` on ``daf66ba``
+     - clock tree, scan order, hold repair
+     - -178.0
+     - -347.7
+     - -25.7 ps SS, -34.7 ps FF
+     - not routed
+     - not run
+     - +9,829 hold cells
+     - `signoff_pass.rst <signoff_pass.rst>`_
+   * - grt-11
+     - ``4fd3dee`` (cts-10 database), ``make grt`` on ``daf66ba``
+     - global route, hold repair, incremental route
+     - -335.4 (global-route parasitics)
+     - -626.3
+     - 13.4 ps SS, -2.4 ps FF
+     - 0
+     - not run
+     - +988 hold cells
+     - `signoff_pass.rst <signoff_pass.rst>`_
+   * - route-9, signoff-3
+     - ``4fd3dee`` (grt-11 database), ``make route finish`` on ``daf66ba``
+     - detailed route (first pass only), filler, GDS; every sign-off check
+       in six runs side by side
+     - -456.1 (extracted, signoff-3)
+     - -824.9
+     - -8.9 ps SS, -16.1 ps FF
+     - 0 (global route)
+     - 60,253 router markers; deck: 26 of 29 rules fail
+     - 39,612 (51%)
+     - `signoff_pass.rst <signoff_pass.rst>`_
+   * - bal-3, bal-4
+     - ``4fd3dee`` (place-20 database), tree stage of ``daf66ba`` with the
+       balance step
+     - probes: the tree and the balance step, without the clk_cfg delay and
+       the repairs
+     - -177.0 (register paths -140.1, -140.3)
+     - -144.3, -146.6
+     - not repaired
+     - not routed
+     - not run
+     - +77, +161 buffers
+     - `signoff_pass.rst <signoff_pass.rst>`_
+   * - grt-p1, grt-p2
+     - ``4fd3dee`` (cts-10 database), global route stage of ``9e7a8d9`` with
+       a design repair
+     - probes: global route, ``repair_design``; grt-p1's setup repair stopped
+     - -257.3 (grt-p2, global-route parasitics)
+     - -603.5
+     - not repaired
+     - 0
+     - not run
+     - +1,018 buffers
+     - `signoff_pass.rst <signoff_pass.rst>`_
