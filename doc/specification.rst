@@ -426,8 +426,8 @@ power grid is M1 and M2 rails joined by stacked vias to an M8 and M9 mesh,
 with its block pins on M9. Static IR drop is judged at the workload's power,
 which includes each macro's Liberty power (about 4.7 mW per data macro and
 5.8 mW per header macro), with 3 mW per 64x256 macro and 1 mW per 128x64
-macro added on top. The grid pitch is sized for that sum, with a strap of
-each net across every header macro.
+macro added on top. The grid pitch is sized for that sum, with straps of
+each net across every macro.
 
 Each free band between the reserved M7 stripes has eight M9 strap slots,
 2 um apart, alternating between the nets. A strap takes a slot only where
@@ -440,12 +440,16 @@ the stacks blocked M3 to M8 every 2 um, and the detailed router's first pass
 left nearly twice the violations (runs route-6 and route-7).
 
 A rail that a macro cuts is fed from one side only, so each macro side that
-faces rows also takes the nearest free slot of each net. That strap keeps
-its stacks only on the rows beside the macro, from 3 um below it to 3 um
-above it. In an estimate on the placed database of place-17 (run ir-1) the
-worst static drop fell from 29.4% to 9.3% on VDD and from 24.8% to 11.0% on
-VSS, both at the north header macro, and the grid grew from 44 to 67 M9
-straps and by 18% in supply vias.
+faces rows also takes the nearest slot of each net whose middle lies on the
+rows, even inside the macro's halo. That strap keeps its stacks only on the
+rows beside the macro, from 3 um below it to 3 um above it. A macro's
+supply pins are fed only by the straps that cross it, so every macro also
+gets at least four straps of each net (``macro_min_straps``), the free
+slots nearest its middle first, with stacks only on the macro. On a copy of
+route-9 with this grid and the cells and wires left as they were (probe
+ir-3), the worst static drop is 3.004% on VDD and 2.58% on VSS, against
+4.33% and 3.41% with the grid before it (signoff-3), and every macro reads
+under 2%. The grid has 90 M9 straps.
 
 ``clk_core`` enters at the middle of the south edge. The SRAM clock pins hang
 on the register tree. Clock wires use M5 to M7 with a double-width,

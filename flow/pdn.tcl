@@ -116,19 +116,21 @@ foreach span $spans {
 # Feed the rail ends beside each macro
 # A rail that a macro cuts is fed from one side only, so the cells at its end saw the largest drop, 3.2 to
 # 5.7% at macro edges against 2.2 to 2.9% between bands (run signoff-2). Each macro side that faces rows
-# gets the nearest free slot of each net, and that strap keeps its stacks only beside the macro.
+# gets the nearest slot of each net whose center lies on the rows, and that strap keeps its stacks only
+# beside the macro. A slot that also clears the halo was 12 um from the rail ends right of
+# u_in_s.u_data_bank0, which then dropped 4.3% on VDD (run signoff-3).
 set edge_ranges [dict create]
 set edge_nets [dict create]
 foreach macro $macro_boxes {
   lassign $macro x1 y1 x2 y2
   foreach side {left right} {
     if {$side eq "left"} {
-      set limit [expr {$x1 - $macro_halo - $strap_width / 2}]
-      if {$limit - $strap_width / 2 <= $core_left} continue
+      set limit [expr {$x1 - $macro_halo}]
+      if {$limit - $strap_width <= $core_left} continue
       set range [list -Inf $limit]
     } else {
-      set limit [expr {$x2 + $macro_halo + $strap_width / 2}]
-      if {$limit + $strap_width / 2 >= $last_stripe} continue
+      set limit [expr {$x2 + $macro_halo}]
+      if {$limit + $strap_width >= $last_stripe} continue
       set range [list $limit Inf]
     }
     foreach net {0 1} {
@@ -138,6 +140,42 @@ foreach macro $macro_boxes {
       if {[dict exists $picked $key]} continue
       dict lappend edge_ranges $key [list [expr {$y1 - $edge_feed_margin}] [expr {$y2 + $edge_feed_margin}]]
       dict set edge_nets $key $net
+    }
+  }
+}
+
+# Give every macro a minimum count of straps of each net
+# A macro's supply pins are fed only by the straps that cross it. With one strap of each net, a header
+# macro's ground read 3.4% (run signoff-3). With two, the east data macros read 2.8 to 3.2%, and the
+# south queue's second macro, which five cross, 0.9% (probe ir-2). Added straps keep their stacks only
+# on the macro, and the slots nearest its middle come first.
+foreach macro $macro_boxes {
+  lassign $macro x1 y1 x2 y2
+  set low [expr {$x1 + $strap_width / 2}]
+  set high [expr {$x2 - $strap_width / 2}]
+  set middle [expr {($x1 + $x2) / 2}]
+  foreach net {0 1} {
+    set count 0
+    dict for {key used} [dict merge $picked $edge_nets] {
+      if {$used == $net && $key >= $low && $key <= $high} {
+        incr count
+      }
+    }
+    set free {}
+    foreach k [array names candidates] {
+      foreach candidate $candidates($k) {
+        lassign $candidate slot center
+        set key [format %.3f $center]
+        if {$slot % 2 != $net || $center < $low || $center > $high} continue
+        if {[dict exists $picked $key] || [dict exists $edge_nets $key]} continue
+        lappend free [list [expr {abs($center - $middle)}] $key]
+      }
+    }
+    foreach slot [lsort -real -index 0 $free] {
+      if {$count >= $macro_min_straps} break
+      dict lappend edge_ranges [lindex $slot 1] [list $y1 $y2]
+      dict set edge_nets [lindex $slot 1] $net
+      incr count
     }
   }
 }

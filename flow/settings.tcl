@@ -81,6 +81,8 @@ set m8_strap_pitch 6.0
 set via_stack_columns 2
 # Rows beside a macro whose rail ends get a strap of their own
 set edge_feed_margin 3.0
+# Straps of each net across every macro, which alone feed its supply pins
+set macro_min_straps 4
 # The V8 cuts set the pitch of every via array in a stack to M9.
 set stack_cut_pitch 0.114
 
