@@ -8,6 +8,10 @@ clocks and wire parasitics estimated from placement. Overflow is the global
 router's total overflow on M2 to M7. Area is the standard-cell area after
 placement, macros excluded.
 
+``signoff.csv`` is written by ``signoff run --record`` (the split runs of
+signoff-5, `whole_run.rst <whole_run.rst>`_) and is not edited by hand. Later
+sign-off runs compare their figures with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -610,3 +614,69 @@ placement, macros excluded.
      - not run
      - +1,018 buffers
      - `signoff_pass.rst <signoff_pass.rst>`_
+   * - signoff-4, signoff-5
+     - ``4fd3dee`` (route-9 database), ``signoff`` from ``0490d7e``
+     - a whole run with ``--record``, stopped after 175 minutes in the
+       timing audit; then seven split runs with ``--record`` that wrote
+       ``runs/signoff.csv``
+     - -456.1 (extracted)
+     - -824.9
+     - -8.9 ps SS, -16.1 ps FF
+     - 0 (global route)
+     - deck: 26 of 29 rules fail; 2,909 shorts
+     - 39,612 (51%)
+     - `whole_run.rst <whole_run.rst>`_
+   * - rep-1
+     - ``4fd3dee`` (route-9 database), a repair stage after the detailed
+       route
+     - probe: extraction, ``repair_design``, capped setup repair,
+       legalization; stopped in the incremental global route
+     - -217.9 (resizer's figure, new nets unrouted)
+     - -547.7
+     - not repaired
+     - not reached
+     - not run
+     - +1,278 buffers, 2,196 cells resized
+     - `whole_run.rst <whole_run.rst>`_
+   * - ir-2, ir-3
+     - ``4fd3dee`` (route-9 database), the grid rebuilt alone on a copy
+     - probes: ``signoff run --only power,ir``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - IR drop VDD 3.17% and 3.004%, VSS 2.83% and 2.58%
+     - `whole_run.rst <whole_run.rst>`_
+   * - place-21
+     - ``4fd3dee`` (synthesis of ``daf66ba``), ``make place`` on
+       ``0490d7e`` with the grid of ir-2
+     - global and detailed placement, repair, global route estimate
+     - -55.6
+     - -45.5
+     - not timed
+     - 11 (estimate)
+     - not run
+     - 37,348 (48%)
+     - `whole_run.rst <whole_run.rst>`_
+   * - cts-11
+     - ``4fd3dee`` (place-21 database), ``make cts``
+     - clock tree, balance step, scan order, hold repair
+     - -201.8
+     - -273.8
+     - 3.8 ps SS, -9.1 ps FF
+     - not routed
+     - not run
+     - +9,776 hold cells
+     - `whole_run.rst <whole_run.rst>`_
+   * - grt-12
+     - ``4fd3dee`` (cts-11 database), ``make grt``
+     - global route, design and hold repair, incremental route; the pass
+       stopped here
+     - -340.1 (global-route parasitics)
+     - -596.8
+     - 19.5 ps SS, 0.2 ps FF
+     - 31 (M6)
+     - not run
+     - +929 buffers, +1,483 hold cells
+     - `whole_run.rst <whole_run.rst>`_

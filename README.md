@@ -21,39 +21,47 @@ reset on the NI write engine's packet counter, from the four-state check).
 
 - Route-9 is the routed database with the most sign-off checks reported so far:
   `make` from a clean build of `daf66ba` (the RTL of `4fd3dee`, the grid of `ad2f687`) to
-  GDS, with the detailed router's first pass only, and then every check of
-  `signoff/arles_rtr.toml` in six runs side by side (signoff-3, `runs/signoff_pass.rst`).
-  All reported except clocks, sdc, constrained and exceptions, whose timing audit had not
-  finished after 57 minutes. Function, logic, equivalence, crossings, placement, macros,
-  grid, power, corners and parasitics pass; slack, electrical, IR, routing, DRC and LVS
-  fail, as listed in `signoff/pending`.
-- Placement gives -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), the
-  tree -178.0 ps (cts-10), the global route -335.4 ps, and the extracted final database
-  -456.1 ps at SS with 7,745 failing endpoints. The worst paths run from the east and
-  south data macros to the offload operand register. Hold is -16.1 ps at FF on 104
-  endpoints. The detailed router's first pass leaves 60,253 markers, and the GDS has
-  2,909 shorts.
-- Static IR drop is 4.33% on VDD and 3.41% on VSS against 3% (5.68% on VDD before the
-  grid of `ad2f687`). The worst VDD point is at the rail ends right of the south queue's
-  data macro, where the macro-side strap has no stack down to the rails.
-- Two flow changes follow from these runs and have been measured only at their own
-  stage, not in a full pass: a clock balance step after the tree (`9e7a8d9`, probe
-  bal-4: the 1st to 99th percentile of clk_core arrivals from 341-411 ps to 373-421 ps,
-  worst register path -164 to -140 ps) and a slew and capacitance repair at global route
-  (`9e1007e`, probe grt-p2: -335.4 to -257.3 ps).
+  GDS, with the detailed router's first pass only (`runs/signoff_pass.rst`). Every check of
+  `signoff/arles_rtr.toml` but four ran on it in seven split runs with `--record`
+  (signoff-5, `runs/whole_run.rst`), which wrote `runs/signoff.csv`. Function, logic,
+  equivalence, crossings, placement, macros, grid, power, corners and parasitics pass;
+  slack, electrical, IR, routing, DRC and LVS fail, as listed in `signoff/pending`.
+- Clocks, sdc, constrained and exceptions are not reported. They read the command's
+  timing audit, which traces each of 4,674 ports at about 73 a minute and runs the two
+  modes one after the other. A whole run (signoff-4) was stopped after 175 minutes with
+  the shift mode's audit three quarters done. At that rate a whole run takes about
+  seven hours.
+- On route-9 the extracted setup slack is -456.1 ps at SS with 7,745 failing endpoints,
+  and hold is -16.1 ps at FF on 104 endpoints. The worst paths run from every data macro
+  to the offload operand register, through cells that the router's longer wires left too
+  small (an AND3x1 at 612 ps of slew). The detailed router's first pass leaves 60,253
+  markers, and the GDS has 2,909 shorts.
+- A pass of this flow to the global route (place-21, cts-11, grt-12) ran the clock
+  balance step and the slew repair at global route for the first time together: hold is
+  met at both corners at global route (19.5 ps SS, 0.2 ps FF), the offload paths are off
+  the top of the list, and setup is -340.1 ps, now on the reduction table's match path.
+  The global route left 31 edges of overflow on M6. The pass was not routed.
+- Static IR drop on route-9 is 4.33% on VDD and 3.41% on VSS against 3%. The grid of this
+  revision feeds the rail ends beside each macro from the nearest slot on the rows and
+  gives every macro at least four straps of each net. Rebuilt alone on a copy of route-9
+  (probe ir-3) it reads 3.004% on VDD, at the port buffers of the south-east corner, and
+  2.58% on VSS. It has not been placed or routed.
+- A repair stage on the routed database was tried (probe rep-1) and is not in the flow:
+  its incremental global route had not ended after 70 minutes.
 - The four-state check passes on the placed and routed netlists of `4fd3dee`, and the
   scan shift check on the routed one.
 
-The bench figures, mutants and coverage come from signoff-3 on the RTL of `4fd3dee`; the
-flow figures name their run. The figures here are those of the runs of `daf66ba` and
-the probes of `9e1007e`. `runs/` has the records and `signoff/pending` every open item.
+The bench figures, mutants and coverage come from signoff-5 on the RTL of `4fd3dee`; the
+flow figures name their run. The routed figures are those of route-9, built by
+`daf66ba`; the sign-off runs, probes and the pass of `runs/whole_run.rst` started from
+`0490d7e`. `runs/` has the records and `signoff/pending` every open item.
 
 ## Targets and results
 
 | Target (Arles-RTR requirements) | Measured | Run |
 |---|---|---|
-| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3); after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | signoff-3, place-20, place-19, cts-10, grt-11 |
-| Hold at FF | -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3 on route-9); -34.7 ps at FF after the tree's hold repair, -2.4 ps after the global route's | signoff-3, cts-10, grt-11 |
+| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3, signoff-5); with global-route parasitics in the pass of this flow -340.1 ps (grt-12); after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | signoff-5, grt-12, place-20, place-19, cts-10, grt-11 |
+| Hold at FF | -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3, signoff-5 on route-9); in the pass of this flow -9.1 ps at FF after the tree and 0.2 ps after the global route | signoff-5, cts-11, grt-12 |
 | AXI4-Lite at 530 MHz, synchronous with the core clock | clk_cfg paths met after placement (worst +165 ps) | place-6 |
 | Scan shift at 100 MHz | shift-mode SDC passes `signoff --early`; all 16 chains (26,681 scan flops) shift their patterns through in simulation of the routed netlist of route-9 (`scripts/check_scan_shift.tcl`) | early, route-9 |
 | Modes func and shift; full scan and clock gating | 26,025 flops swapped to SDFH in 16 chains (one on clk_cfg); ICG clock gates behind `clock_gate` | place-6 |
@@ -63,12 +71,12 @@ the probes of `9e1007e`. `runs/` has the records and `signoff/pending` every ope
 | South edge and link edges | pin-order file read by the floorplan script | place-6 |
 | M1-M7 signal, M8/M9 power, a third of M7 reserved | 1,783 of 5,349 M7 tracks reserved in 15 stripes; zero overflow in the global route of grt-11; 1 signal net with wires in a stripe after route-9's first routing pass (`scripts/check_targets.tcl`) | grt-11, route-9 |
 | SLVT at most 25% of cells | 12.9% of the routed cells (18,949 of 147,073, `scripts/check_targets.tcl`) | route-9 |
-| Static IR drop within 3% | VDD 4.33% at the rail ends right of the south queue's data macro, VSS 3.41% at the north header macro, at 173.2 mW (not met; 5.68% on VDD with the grid before `ad2f687`) | signoff-3 |
+| Static IR drop within 3% | on route-9 VDD 4.33% at the rail ends right of the south queue's data macro, VSS 3.41% at the north header macro, at 173.2 mW (not met); the grid of this revision on a copy of route-9: VDD 3.004%, VSS 2.58% (not met, not routed) | signoff-5, ir-3 |
 | Head flit pin to pin at most 6 cycles | 5 cycles (`head_latency_cycles`) | bench `latency` |
 | One flit per port per cycle | 99.4% (`port_throughput_pct`, goal 99) | bench `workload` |
 | n flows merged give one flit every n-1 cycles | 100% of one flit per four cycles at five FP32 flows (`reduce_throughput_pct`, goal 99); two flows and every input pair 100% | bench `reduce` |
 | About 50,000 cells | 119,155 cells at synthesis with `INT_LANES` = 4 (frozen RTL; see the specification, Size and RTL freeze) | place-14 synthesis |
-| Testbench coverage, lines and branches at least 90% | passes (`signoff run --only coverage` in signoff-3 on the RTL of `4fd3dee`) | signoff-3 |
+| Testbench coverage, lines and branches at least 90% | passes (signoff-5 on the RTL of `4fd3dee`) | signoff-5 |
 
 Bench runs, mutants, coverage and `signoff --early` are repeated by CI on every landing. CI caps
 the placement's setup repair at 300 iterations to hold its run time, so its placed timing
