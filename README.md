@@ -36,8 +36,9 @@ reset on the NI write engine's packet counter, from the four-state check).
   to the offload operand register, through cells that the router's longer wires left too
   small (an AND3x1 at 612 ps of slew). The detailed router's first pass leaves 60,253
   markers, and the GDS has 2,909 shorts.
-- A pass of this flow to the global route (place-21, cts-11, grt-12) ran the clock
-  balance step and the slew repair at global route for the first time together: hold is
+- A pass to the global route (place-21, cts-11, grt-12: the flow of `0490d7e` with the
+  grid of probe ir-2) ran the clock balance step and the slew repair at global route for
+  the first time: hold is
   met at both corners at global route (19.5 ps SS, 0.2 ps FF), the offload paths are off
   the top of the list, and setup is -340.1 ps, now on the reduction table's match path.
   The global route left 31 edges of overflow on M6. The pass was not routed.
@@ -60,8 +61,8 @@ flow figures name their run. The routed figures are those of route-9, built by
 
 | Target (Arles-RTR requirements) | Measured | Run |
 |---|---|---|
-| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3, signoff-5); with global-route parasitics in the pass of this flow -340.1 ps (grt-12); after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | signoff-5, grt-12, place-20, place-19, cts-10, grt-11 |
-| Hold at FF | -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3, signoff-5 on route-9); in the pass of this flow -9.1 ps at FF after the tree and 0.2 ps after the global route | signoff-5, cts-11, grt-12 |
+| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3, signoff-5); with global-route parasitics -340.1 ps in the pass of grt-12; after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | signoff-5, grt-12, place-20, place-19, cts-10, grt-11 |
+| Hold at FF | -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3, signoff-5 on route-9); in the pass of cts-11 and grt-12, -9.1 ps at FF after the tree and 0.2 ps after the global route | signoff-5, cts-11, grt-12 |
 | AXI4-Lite at 530 MHz, synchronous with the core clock | clk_cfg paths met after placement (worst +165 ps) | place-6 |
 | Scan shift at 100 MHz | shift-mode SDC passes `signoff --early`; all 16 chains (26,681 scan flops) shift their patterns through in simulation of the routed netlist of route-9 (`scripts/check_scan_shift.tcl`) | early, route-9 |
 | Modes func and shift; full scan and clock gating | 26,025 flops swapped to SDFH in 16 chains (one on clk_cfg); ICG clock gates behind `clock_gate` | place-6 |
