@@ -139,6 +139,11 @@ test-check-floorplan: $(BUILD)/4_place.odb
 	@echo "check_floorplan must reject tests/cases/floorplan_bad_settings.tcl"
 	@if SETTINGS=tests/cases/floorplan_bad_settings.tcl $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "FAIL: the bad settings passed"; exit 1; else echo "PASS: the bad settings were rejected"; fi
+	@echo "check_floorplan must reject the link pins of tests/cases/floorplan_pins_unfaced.tcl"
+	@if CASE=tests/cases/floorplan_pins_unfaced.tcl $(OPENROAD) -log $(LOGS)/test_floorplan_pins.log \
+	    scripts/check_floorplan.tcl; then echo "FAIL: the unfaced pins passed"; exit 1; fi
+	@grep -q "^FAIL pins_face_across:" $(LOGS)/test_floorplan_pins.log || { echo "FAIL: pins_face_across not reported"; exit 1; }
+	@echo "PASS: the unfaced pins were rejected"
 
 clean:
 	rm -rf $(BUILD)

@@ -14,5 +14,7 @@ set pin_order(south) {
   link_s_*
 }
 set pin_order(north) {link_n_*}
-set pin_order(east) {link_e_*}
-set pin_order(west) {link_w_*}
+# East inputs and west outputs share the south half of the slots, so abutted tiles face
+# every out pin to the neighbor's in pin of the same name.
+set pin_order(east) {link_e_in_* link_e_out_*}
+set pin_order(west) {link_w_out_* link_w_in_*}

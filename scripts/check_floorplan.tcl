@@ -1,6 +1,7 @@
 # Arles-RTR floorplan check
 # Run from the repository root: openroad -exit scripts/check_floorplan.tcl
-# ODB and SETTINGS in the environment choose another database or settings file.
+# ODB and SETTINGS in the environment choose another database or settings file, and CASE a
+# Tcl file (tests/cases/) that is sourced after the database is read.
 
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
 source $settings
@@ -10,6 +11,10 @@ read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(CASE)]} {
+  puts "Sourcing $::env(CASE)"
+  source $::env(CASE)
+}
 
 set passed 0
 set failed 0
@@ -197,6 +202,27 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {![llength $wrong_side]}] "[llength $wrong_side] pins off their edge [lrange $wrong_side 0 4]"
 verdict pin_layers [expr {![llength $wrong_layer]}] "[llength $wrong_layer] pins on a wrong layer [lrange $wrong_layer 0 4]"
 verdict pin_m4_outside_stacks [expr {![llength $stack_pins]}] "[llength $stack_pins] M4 pins beside an edge stack"
+
+# East and west link pins: every out pin level with the opposite edge's in pin of the same name
+proc pin_spot {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set unfaced {}
+set pairs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^link_([ew])_(in|out)_(.*)$} $name -> side direction suffix]} continue
+  set other_side [expr {$side eq "e" ? "w" : "e"}]
+  set other_direction [expr {$direction eq "in" ? "out" : "in"}]
+  set other [$block findBTerm link_${other_side}_${other_direction}_$suffix]
+  incr pairs
+  if {$other eq "NULL" || [pin_spot $bterm] ne [pin_spot $other]} {
+    lappend unfaced $name
+  }
+}
+verdict pins_face_across [expr {$pairs > 0 && ![llength $unfaced]}] \
+  "[llength $unfaced] of $pairs east and west link pins not level with the opposite in or out pin [lrange $unfaced 0 4]"
 foreach key [array names slots *,*] {
   lassign [split $key ,] side layer
   set grid [$block findTrackGrid [$tech findLayer $layer]]
