@@ -2,9 +2,9 @@ Arles-RTR integration notes
 ===========================
 
 ``arles_rtr`` is one tile's router and network interface, placed as a hard
-block of about 283 x 189 um beside its cluster. Its south edge faces the
-cluster and carries the cluster's AXI4 ports, the offload port, the AXI4-Lite
-port and the south link. The north, east and west links each have their own
+block with a die of 342.306 x 228.96 um beside its cluster. Its south edge
+faces the cluster and carries the cluster's AXI4 ports, the offload port,
+the AXI4-Lite port and the south link. The north, east and west links each have their own
 edge and connect by abutment to the neighbor tiles across them. This note
 lists what you must provide when you place the block in a tile. Ports and
 behaviour are given in the Arles-RTR interface specification.
@@ -105,7 +105,8 @@ block, and the LEF gives the positions.
      - M3 and M5
    * - east, west
      - ``link_e_``, ``link_w_`` (586 each)
-     - M4 outside the span of the macro stack, M6 anywhere
+     - M4 and M6, outside the span of the macro stack (86.88 to 180.48 um
+       from the south edge)
 
 The link pins of opposite edges are placed so that two abutted tiles face
 each other, with every ``out`` pin across from the neighbor's ``in`` pin of

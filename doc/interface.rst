@@ -636,7 +636,8 @@ live in the core domain and are reset by the core reset.
      - ``MCAST_GRANTS``
      - RW
      - 0
-     - multicast flits granted, head and body flits alike
+     - multicast flits granted to two or more outputs, head and body flits
+       alike
    * - 0x118
      - ``RED_OPS``
      - RW
@@ -736,13 +737,15 @@ Revisions
    * - Revision
      - Difference from the base
    * - base
-     - A multicast body flit is granted when every target output holds one
-       credit on its VC. A multicast head needs 10 credits on every target
-       mesh output and one on the local output. ``STATUS`` bit 1 reads 0.
+     - A multicast body flit sent to two or more outputs is granted when
+       every target output holds one credit on its VC. Such a head needs 10
+       credits on every target mesh output and one on the local output.
+       ``STATUS`` bit 1 reads 0.
    * - ``eco_a``
-     - A multicast body flit is granted only when every target output holds
-       two credits on its VC. A multicast head needs 10 credits on every
-       target mesh output and two on the local output.
+     - A multicast body flit sent to two or more outputs is granted only
+       when every target output holds two credits on its VC. Such a head
+       needs 10 credits on every target mesh output and two on the local
+       output.
    * - ``eco_ab``
      - As ``eco_a``, and ``STATUS`` bit 1 is the sticky mask-beyond-bounds
        flag.
@@ -761,10 +764,11 @@ Where requests meet
    * - two VCs of one input
      - The input offers one VC per cycle and alternates in every cycle in
        which both VCs have a flit that may be offered.
-   * - two multicasts with overlapping outputs
+   * - two multicasts, each sent to two or more outputs, with overlapping
+       outputs
      - The older one is granted first, and at equal age the rotating
        multicast pointer decides. Every output uses the same order.
-   * - multicast against unicast heads
+   * - multicast sent to two or more outputs against unicast heads
      - A multicast that can take all its outputs in a cycle wins them over
        unicast heads. The oldest waiting multicast head keeps new
        single-output heads off its outputs, but only while it meets the
@@ -772,7 +776,8 @@ Where requests meet
        local output) on every one of them. While the credits last, it is
        therefore granted once the packets that hold its outputs have ended,
        however much single-output traffic arrives. Otherwise the order is
-       free.
+       free. A multicast flit sent to one output is granted like a unicast
+       flit.
    * - NI packets and merged results at the local input
      - The NI's reduction contributions go to the reduction pick. Its other
        packets and the merged results share the crossbar lane, where VC0

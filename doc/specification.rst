@@ -113,20 +113,22 @@ lies, and to the local output when this tile matches. A flit that travels in
 Y never turns back to X. The exact fork and expected-input rules are given in
 the Arles-RTR interface specification, Routing.
 
-A multicast flit is granted only when it wins all its outputs in the same
-cycle, each with a credit on its VC and the output VC free or locked to it.
-A multicast head needs more: every mesh output that it targets must hold
-``MCAST_HEAD_CREDITS`` = 10 credits on its VC, room for the longest write
-packet (a head and 8 beats) and one spare, and the local output one. Once
-granted, a multicast packet therefore never waits for credits, and it never
-holds an output-VC lock that a blocked packet ahead of its own flits needs.
-With a one-credit head rule, two multicasts from neighbouring tiles of a row,
-each behind a long unicast in the other's queue, lock each other's outputs
-and stop after the free credits are spent.
-All outputs of a router rank competing multicasts by one shared order (age,
-then one rotating multicast pointer), so two multicasts with overlapping
+A multicast flit sent to two or more outputs (a fork) is granted only when
+it wins all its outputs in the same cycle, each with a credit on its VC and
+the output VC free or locked to it. A fork's head needs more: every mesh
+output that it targets must hold ``MCAST_HEAD_CREDITS`` = 10 credits on its
+VC, room for the longest write packet (a head and 8 beats) and one spare,
+and the local output one. Once granted, a fork therefore never waits for
+credits, and it never holds an output-VC lock that a blocked packet ahead of
+its own flits needs. With a one-credit head rule, two multicasts from
+neighbouring tiles of a row, each behind a long unicast in the other's
+queue, lock each other's outputs and stop after the free credits are spent.
+A multicast flit sent to one output is granted like a unicast flit, because
+it holds one output only, as a unicast packet does.
+All outputs of a router rank competing forks by one shared order (age,
+then one rotating multicast pointer), so two forks with overlapping
 targets can never each hold part of what the other needs. The oldest waiting
-multicast head also reserves its outputs against new single-output heads,
+fork head also reserves its outputs against new single-output heads,
 but only under the credit condition given in the Arles-RTR interface
 specification, Where requests meet. A wider reservation deadlocks (see
 `Protocol model results`_).
@@ -392,7 +394,8 @@ The south edge faces the cluster and carries about 2,930 signal pins:
 A 283 um edge holds about 3,900 M3 slots and 2,950 M5 slots at two tracks
 apart, about 6,900 in all, so the north and south pins use the vertical
 layers M3 and M5. The east and west pins (586 per link) use the horizontal
-layers, M4 outside the span of the macro stack and M6 anywhere.
+layers M4 and M6, all outside the span of the macro stack (86.88 to 180.48 um
+from the south edge of the die).
 
 Macro pins lie on one long side, so every macro faces its pins toward its
 own logic (orientation R0 or MY only). The east and west queues are vertical
