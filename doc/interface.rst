@@ -346,8 +346,8 @@ always fits one flit. Reduction and barrier body flits carry ``side`` =
      - ``bid``, ``bresp``
    * - READ_RESP
      - 3:0
-     - ``rid``; each body flit has ``rresp`` in side bits 1:0 and the beat
-       in ``data``
+     - ``rid``; each body flit has ``rresp`` in side bits 1:0, 0 in side
+       bits 31:2 and the beat in ``data``
 
 Addresses and collectives
 -------------------------
@@ -375,13 +375,16 @@ A collective write carries its target in ``awuser``:
    * - 19:16
      - ``op`` (0 for an ordinary unicast write)
 
+The NI ignores ``awuser`` bits 15:0 of a write whose op is 0.
+
 A tile matches under a mask when its coordinate equals the header's in every
 bit that the mask does not cover and lies within ``MESH_BOUNDS``. For a
 column value *v* and mask *m*, the match set is Xset(*v*, *m*) = {*x* in 0 to
 ``bound_x`` : (*x* & ~*m*) = (*v* & ~*m*)}, and Yset is the same for rows.
 For a reduction or barrier, every contributor builds the same header: ``src``
 = (``tile_x`` & ~``mask_x``, ``tile_y`` & ~``mask_y``), ``dst`` = the root.
-For unicast and multicast, ``src`` is this tile.
+For unicast and multicast, ``src`` is this tile. Unicast heads, of requests
+and responses alike, carry masks 0.
 
 Routing
 ~~~~~~~
@@ -471,7 +474,7 @@ low about one cycle in 9.
 
 Each packet of a burst is written at its destination as an AXI burst of its
 own and answered with its own B. The NI returns one B per burst to the
-cluster, with the request's original ID and the worst response of its
+cluster, with the request's original ID and the largest ``bresp`` of its
 packets, after the B of every packet has arrived. The response to a read
 (R with its beats) returns with the request's original ID. R beats return
 to the cluster at one per cycle, with one idle cycle per burst for the
@@ -479,10 +482,12 @@ response head.
 
 Packet addresses follow the burst type. An INCR burst's packet address
 advances by the beats before it, over address bits 39:0. A FIXED burst keeps
-its address. A WRAP burst of 8 beats or fewer stays one WRAP packet, and a
-16-beat WRAP burst is cut at its wrap point into INCR packets. The cluster
-must keep every burst inside a 4 KB page, as AXI4 requires; the NI does not
-check it.
+its address. A WRAP burst of 8 beats or fewer stays one WRAP packet. A
+16-beat WRAP burst is cut at its wrap point into INCR packets, and each part
+is cut into packets of 8 beats from its own start, so a burst that starts at
+beat 10 of its window gives packets of 6, 8 and 2 beats. The cluster must
+keep every burst inside a 4 KB page, as AXI4 requires; the NI does not check
+it.
 
 Requests are ordered per AXI ID, with AW IDs and AR IDs tracked separately:
 
@@ -520,10 +525,12 @@ each kind of collective:
        written into the cluster with AW and W, and its B is taken by the NI.
    * - barrier (op 12)
      - One beat (``awlen`` = 0); a longer barrier write is answered SLVERR
-       like a reserved op. Posted, like a reduction, and reduced as AND. The root's NI writes
-       the result into its own cluster once (its B is taken by the NI) and
-       sends a release (op 13) on VC1 to the contributor set, with ``dst``
-       = the header's ``src``, the same masks and ``src`` = the root.
+       like a reserved op. Posted, like a reduction, and reduced as AND. The
+       root's NI writes the result into its own cluster once (its B is taken
+       by the NI) and sends a release (op 13) on VC1 to the contributor set,
+       with ``dst`` = the header's ``src``, the same masks and ``src`` = the
+       root. The release carries the barrier's AW descriptor with ``awlen``
+       = 0, and its one beat is the reduced barrier value.
    * - release (op 13, from the mesh)
      - Written into the cluster at every target as one AW with ``awlen`` = 0
        and one W beat with every strobe set, its B taken by the NI, and no
@@ -590,8 +597,9 @@ flits on the output VC.
 Registers
 ---------
 
-The registers are 32 bits wide at byte addresses on the AXI4-Lite port. They
-live in the core domain and are reset by the core reset.
+The registers are 32 bits wide at byte addresses on the AXI4-Lite port, and
+address bits 1:0 are ignored. They live in the core domain and are reset by
+the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -664,6 +672,7 @@ live in the core domain and are reset by the core reset.
      - 0
      - AR transfers accepted on ``axi_slv_``
 
+Bits that the table does not name read 0, and writes to them are ignored.
 Byte strobes are honoured, so a write changes only the bytes whose strobe
 is set. A write to ``VERSION`` or ``TILE`` is answered OKAY and has no
 effect. Any other address reads 0 with SLVERR, and a write to it is ignored
@@ -719,9 +728,10 @@ Each bit is sticky and cleared by writing 1 to it.
      - Tiles beyond the bounds were never targeted. Routing is unchanged.
    * - 2
      - ``NI_ERR``
-     - the NI answered a write with a reserved ``awuser`` op, or dropped a
-       packet or response that it could not use (a head of a reserved kind,
-       or a response with no outstanding request)
+     - the NI answered a write with a reserved ``awuser`` op or a barrier
+       write longer than one beat, or dropped a packet or response that it
+       could not use (a head of a reserved kind, or a response with no
+       outstanding request)
      - The write was answered with SLVERR and nothing was injected, or the
        packet or response was dropped.
 
@@ -813,7 +823,9 @@ Where requests meet
    * - ``STATUS`` set and write-1-to-clear in the same cycle
      - The bit stays set, so no event is lost.
    * - AXI4-Lite write and read both accepted and waiting
-     - The write is carried out first.
+     - When both are accepted at the same ``clk_cfg`` edge, the write is
+       carried out first. Otherwise they are carried out in the order in
+       which they were accepted.
    * - AXI4-Lite write to ``MESH_BOUNDS`` while packets are in flight
      - Route computations from the next cycle use the new bounds. Software
        must change the bounds only while no collective is in flight.
