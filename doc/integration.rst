@@ -4,10 +4,12 @@ Arles-RTR integration notes
 ``arles_rtr`` is one tile's router and network interface, placed as a hard
 block with a die of 342.306 x 228.96 um beside its cluster. Its south edge
 faces the cluster and carries the cluster's AXI4 ports, the offload port,
-the AXI4-Lite port and the south link. The north, east and west links each have their own
-edge and connect by abutment to the neighbor tiles across them. This note
-lists what you must provide when you place the block in a tile. Ports and
-behaviour are given in the Arles-RTR interface specification.
+the AXI4-Lite port and the south link. The north, east and west links each
+have their own edge. The east and west links connect by abutment to the
+neighbor tiles across them, and the north link is joined at tile level to
+the north neighbor's south link. This note lists what you must provide when
+you place the block in a tile. Ports and behaviour are given in the Arles-RTR
+interface specification.
 
 Clocks
 ------
@@ -87,9 +89,11 @@ Pins
 ----
 
 The south edge, west to east, carries ``fpu_``, ``axi_mst_``, the clocks,
-the resets, ``cfg_`` and ``scan_``, ``axi_slv_`` and ``link_s_``. The exact
-order of every pin is in the pin-order file that is handed off with the
-block, and the LEF gives the positions.
+the resets, ``cfg_``, ``scan_`` and ``tile_``, ``axi_slv_`` and ``link_s_``.
+Positions along an edge are given from the die's west or south end. The
+``link_s_`` pins take the east end of the south edge, from about 272 to
+339.3 um. The exact order of every pin is in the pin-order file that is
+handed off with the block, and the LEF gives the positions.
 
 .. list-table::
    :header-rows: 1
@@ -108,12 +112,25 @@ block, and the LEF gives the positions.
      - M4 and M6, outside the span of the macro stack (86.88 to 180.48 um
        from the south edge)
 
-The link pins of opposite edges are placed so that two abutted tiles face
-each other, with every ``out`` pin across from the neighbor's ``in`` pin of
-the same name. Every link output comes straight from a register within about
-30 um of its pin, and every link input goes straight into such a register.
-The link budget is 470 ps on each side of a pin. The cluster ports have 380
-ps and the AXI4-Lite port 755 ps outside the block.
+The east and west link pins are placed so that two abutted tiles face each
+other. From south to north, the east edge carries every ``link_e_in_`` pin
+in dictionary order and then every ``link_e_out_`` pin, and the west edge
+every ``link_w_out_`` pin and then every ``link_w_in_`` pin. Both edges
+spread their pins over the same slots, so ``link_e_out_X`` lies at the
+height of ``link_w_in_X``, and ``link_e_in_X`` at the height of
+``link_w_out_X``, for every suffix X. Every ``out`` pin therefore faces the
+abutted neighbor's ``in`` pin of the same name.
+
+The north and south links cannot face each other by abutment, because the
+south edge faces the block's own cluster. The ``link_n_`` pins lie on the
+north edge from 37.33 to 304.98 um. The tile level joins each tile's north
+link to its north neighbor's south link by routing over that neighbor's
+cluster.
+
+Every link output comes straight from a register within about 30 um of its
+pin, and every link input goes straight into such a register. The link
+budget is 470 ps on each side of a pin. The cluster ports have 380 ps and the
+AXI4-Lite port 755 ps outside the block.
 
 Power
 -----

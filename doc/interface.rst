@@ -480,14 +480,17 @@ packets, after the B of every packet has arrived. The response to a read
 to the cluster at one per cycle, with one idle cycle per burst for the
 response head.
 
-Packet addresses follow the burst type. An INCR burst's packet address
-advances by the beats before it, over address bits 39:0. A FIXED burst keeps
-its address. A WRAP burst of 8 beats or fewer stays one WRAP packet. A
-16-beat WRAP burst is cut at its wrap point into INCR packets, and each part
-is cut into packets of 8 beats from its own start, so a burst that starts at
-beat 10 of its window gives packets of 6, 8 and 2 beats. The cluster must
-keep every burst inside a 4 KB page, as AXI4 requires; the NI does not check
-it.
+Packet addresses follow the burst type. The first packet of an INCR burst
+keeps the burst's start address. Packet *k* (*k* >= 1) starts at the start
+address aligned down to the transfer size, plus 8\ *k* beats, which is the
+AXI4 address of its first beat (AMBA AXI and ACE Protocol Specification,
+A3.4.1). Only address bits 39:0 change. Cut multicast and reduction bursts
+follow the same rule. A FIXED burst keeps its address. A WRAP burst of 8
+beats or fewer stays one WRAP packet. A 16-beat WRAP burst is cut at its
+wrap point into INCR packets, and each part is cut into packets of 8 beats
+from its own start, so a burst that starts at beat 10 of its window gives
+packets of 6, 8 and 2 beats. The cluster must keep every burst inside a 4 KB
+page, as AXI4 requires; the NI does not check it.
 
 Requests are ordered per AXI ID, with AW IDs and AR IDs tracked separately:
 
@@ -645,7 +648,7 @@ the core reset.
      - RW
      - 0
      - multicast flits granted to two or more outputs, head and body flits
-       alike
+       alike, up to five in a cycle (one per input)
    * - 0x118
      - ``RED_OPS``
      - RW
