@@ -113,20 +113,22 @@ lies, and to the local output when this tile matches. A flit that travels in
 Y never turns back to X. The exact fork and expected-input rules are given in
 the Arles-RTR interface specification, Routing.
 
-A multicast flit is granted only when it wins all its outputs in the same
-cycle, each with a credit on its VC and the output VC free or locked to it.
-A multicast head needs more: every mesh output that it targets must hold
-``MCAST_HEAD_CREDITS`` = 10 credits on its VC, room for the longest write
-packet (a head and 8 beats) and one spare, and the local output one. Once
-granted, a multicast packet therefore never waits for credits, and it never
-holds an output-VC lock that a blocked packet ahead of its own flits needs.
-With a one-credit head rule, two multicasts from neighbouring tiles of a row,
-each behind a long unicast in the other's queue, lock each other's outputs
-and stop after the free credits are spent.
-All outputs of a router rank competing multicasts by one shared order (age,
-then one rotating multicast pointer), so two multicasts with overlapping
+A multicast flit sent to two or more outputs (a fork) is granted only when
+it wins all its outputs in the same cycle, each with a credit on its VC and
+the output VC free or locked to it. A fork's head needs more: every mesh
+output that it targets must hold ``MCAST_HEAD_CREDITS`` = 10 credits on its
+VC, room for the longest write packet (a head and 8 beats) and one spare,
+and the local output one. Once granted, a fork therefore never waits for
+credits, and it never holds an output-VC lock that a blocked packet ahead of
+its own flits needs. With a one-credit head rule, two multicasts from
+neighbouring tiles of a row, each behind a long unicast in the other's
+queue, lock each other's outputs and stop after the free credits are spent.
+A multicast flit sent to one output is granted like a unicast flit, because
+it holds one output only, as a unicast packet does.
+All outputs of a router rank competing forks by one shared order (age,
+then one rotating multicast pointer), so two forks with overlapping
 targets can never each hold part of what the other needs. The oldest waiting
-multicast head also reserves its outputs against new single-output heads,
+fork head also reserves its outputs against new single-output heads,
 but only under the credit condition given in the Arles-RTR interface
 specification, Where requests meet. A wider reservation deadlocks (see
 `Protocol model results`_).
@@ -392,7 +394,8 @@ The south edge faces the cluster and carries about 2,930 signal pins:
 A 283 um edge holds about 3,900 M3 slots and 2,950 M5 slots at two tracks
 apart, about 6,900 in all, so the north and south pins use the vertical
 layers M3 and M5. The east and west pins (586 per link) use the horizontal
-layers, M4 outside the span of the macro stack and M6 anywhere.
+layers M4 and M6, all outside the span of the macro stack (86.88 to 180.48 um
+from the south edge of the die).
 
 Macro pins lie on one long side, so every macro faces its pins toward its
 own logic (orientation R0 or MY only). The east and west queues are vertical
@@ -416,8 +419,17 @@ Channels between macros are at least 10 um, to leave room for hold buffers
 at the macro pins.
 
 The south pin order, west to east, is ``fpu_``, ``axi_mst_``, clocks,
-resets, ``cfg_`` and ``scan_``, ``axi_slv_``, ``link_s_``. It is kept in a
-pin-order file that the floorplan script reads and that is handed off.
+resets, ``cfg_``, ``scan_`` and ``tile_``, ``axi_slv_``, ``link_s_``, which
+puts ``link_s_`` between about 272 and 339.3 um from the west end of the
+edge. From south to north, the east edge carries every ``link_e_in_`` pin
+and then every ``link_e_out_`` pin, and the west edge every ``link_w_out_``
+pin and then every ``link_w_in_`` pin, both over the same slots, so each
+``out`` pin faces the ``in`` pin of the same name on the abutted neighbor.
+The ``link_n_`` pins lie on the north edge between 37.33 and 304.98 um from
+its west end. The tile level joins them to the north neighbor's ``link_s_``
+pins by routing over that neighbor's cluster, because the south edge faces
+the block's own cluster. The order is kept in a pin-order file that the
+floorplan script reads and that is handed off.
 
 M1 to M7 carry signals and M8 and M9 carry power. One third of the M7 tracks
 is reserved, as vertical stripes of routing blockage, for tile buses that
