@@ -91,8 +91,8 @@ Pins
 The south edge, west to east, carries ``fpu_``, ``axi_mst_``, the clocks,
 the resets, ``cfg_``, ``scan_`` and ``tile_``, ``axi_slv_`` and ``link_s_``.
 Positions along an edge are given from the die's west or south end. The
-``link_s_`` pins take the east end of the south edge, from about 272 to
-339.3 um. The exact order of every pin is in the pin-order file that is
+``link_s_`` pins take the east end of the south edge, from 272.0 to
+339.2 um. The exact order of every pin is in the pin-order file that is
 handed off with the block, and the LEF gives the positions.
 
 .. list-table::
@@ -119,11 +119,13 @@ every ``link_w_out_`` pin and then every ``link_w_in_`` pin. Both edges
 spread their pins over the same slots, so ``link_e_out_X`` lies at the
 height of ``link_w_in_X``, and ``link_e_in_X`` at the height of
 ``link_w_out_X``, for every suffix X. Every ``out`` pin therefore faces the
-abutted neighbor's ``in`` pin of the same name.
+abutted neighbor's ``in`` pin of the same name. The floorplan check
+(``scripts/check_floorplan.tcl``, item ``pins_face_across``) holds this on
+the placed database.
 
 The north and south links cannot face each other by abutment, because the
 south edge faces the block's own cluster. The ``link_n_`` pins lie on the
-north edge from 37.33 to 304.98 um. The tile level joins each tile's north
+north edge from 37.6 to 304.8 um. The tile level joins each tile's north
 link to its north neighbor's south link by routing over that neighbor's
 cluster.
 

@@ -420,12 +420,12 @@ at the macro pins.
 
 The south pin order, west to east, is ``fpu_``, ``axi_mst_``, clocks,
 resets, ``cfg_``, ``scan_`` and ``tile_``, ``axi_slv_``, ``link_s_``, which
-puts ``link_s_`` between about 272 and 339.3 um from the west end of the
+puts ``link_s_`` between 272.0 and 339.2 um from the west end of the
 edge. From south to north, the east edge carries every ``link_e_in_`` pin
 and then every ``link_e_out_`` pin, and the west edge every ``link_w_out_``
 pin and then every ``link_w_in_`` pin, both over the same slots, so each
 ``out`` pin faces the ``in`` pin of the same name on the abutted neighbor.
-The ``link_n_`` pins lie on the north edge between 37.33 and 304.98 um from
+The ``link_n_`` pins lie on the north edge between 37.6 and 304.8 um from
 its west end. The tile level joins them to the north neighbor's ``link_s_``
 pins by routing over that neighbor's cluster, because the south edge faces
 the block's own cluster. The order is kept in a pin-order file that the
