@@ -234,7 +234,7 @@ module arles_rtr
 
   // events
   logic [NUM_PORTS-1:0]            evt_out;
-  logic                            evt_mcast;
+  logic [1:0]                      evt_mcast;
   logic                            evt_red_op;
   logic                            evt_red_result;
   logic                            evt_table_full;

@@ -18,7 +18,7 @@ module regs (
   output logic        response_error,
 
   input  logic [4:0]  evt_out,
-  input  logic        evt_mcast,
+  input  logic [1:0]  evt_mcast,
   input  logic        evt_red_op,
   input  logic        evt_red_result,
   input  logic        evt_table_full,
@@ -32,6 +32,7 @@ module regs (
 
   localparam int COUNTERS = 11;
   localparam int REGISTERS = 5;
+  localparam int MCAST_EVENT = 5;
   localparam int TABLE_FULL_EVENT = 8;
   localparam logic [31:0] VERSION = 32'h0001_0000;
   localparam logic [9:0] COUNTER_WORD = 10'h040;
@@ -62,7 +63,9 @@ module regs (
   logic                      ni_error_flag;
   logic                      status_clear_table_full;
   logic                      status_clear_ni_error;
-  logic [COUNTERS-1:0]       event_q;
+  logic [COUNTERS-2:0]       event_q;
+  logic [1:0]                mcast_grants_q;
+  logic [COUNTERS-1:0]       event_seen;
   logic                      error_event_q;
   logic [COUNTERS-1:0][31:0] counter;
 
@@ -145,15 +148,21 @@ module regs (
   end
 
   // Register events
+  // The multicast event is a count of grants, up to two a cycle, so it has a register of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_q <= '0;
+      mcast_grants_q <= 2'd0;
       error_event_q <= 1'b0;
     end else begin
-      event_q <= {evt_ar, evt_aw, evt_table_full, evt_red_result, evt_red_op, evt_mcast, evt_out};
+      event_q <= {evt_ar, evt_aw, evt_table_full, evt_red_result, evt_red_op, evt_out};
+      mcast_grants_q <= evt_mcast;
       error_event_q <= evt_err;
     end
   end
+
+  // Flag the counters that step
+  assign event_seen = {event_q[COUNTERS-2:MCAST_EVENT], mcast_grants_q != 2'd0, event_q[MCAST_EVENT-1:0]};
 
   // Write control registers
   always_ff @(posedge clk) begin
@@ -184,7 +193,7 @@ module regs (
       table_full_flag <= 1'b0;
       ni_error_flag <= 1'b0;
     end else begin
-      if (event_q[TABLE_FULL_EVENT]) begin
+      if (event_seen[TABLE_FULL_EVENT]) begin
         table_full_flag <= 1'b1;
       end else if (status_clear_table_full) begin
         table_full_flag <= 1'b0;
@@ -202,10 +211,12 @@ module regs (
     logic        counter_clock;
     logic        counter_write;
     logic        counter_enable;
+    logic [1:0]  count_step;
     logic [31:0] count;
 
     assign counter_write = write_access && counter_select_q[index];
-    assign counter_enable = !register_rst_n || counter_write || (count_enable && event_q[index]);
+    assign counter_enable = !register_rst_n || counter_write || (count_enable && event_seen[index]);
+    assign count_step = (index == MCAST_EVENT) ? mcast_grants_q : 2'd1;
 
     clock_gate u_cg_counter (
       .clk    (clk),
@@ -221,7 +232,7 @@ module regs (
       end else if (counter_write) begin
         count <= (count & ~strobe_mask) | (write_data & strobe_mask);
       end else begin
-        count <= count + 32'd1;
+        count <= count + 32'(count_step);
       end
     end
 

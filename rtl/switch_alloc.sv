@@ -27,7 +27,7 @@ module switch_alloc
 
   // events
   output logic [NUM_PORTS-1:0]           evt_out,
-  output logic                           evt_mcast
+  output logic [1:0]                     evt_mcast
 );
 
   localparam int SLOTS = 2 * NUM_PORTS;
@@ -96,6 +96,7 @@ module switch_alloc
   logic [NUM_PORTS-1:0]                 uni_grant [NUM_PORTS];
   logic [NUM_PORTS-1:0]                 mc_ready;
   logic [NUM_PORTS-1:0]                 mc_grant;
+  logic [1:0]                           mc_grant_count;
   logic [NUM_PORTS-1:0]                 mc_claim;
   logic [NUM_PORTS-1:0]                 mc_above [NUM_PORTS];
   logic [NUM_PORTS-1:0]                 out_grant [NUM_PORTS];
@@ -347,6 +348,16 @@ module switch_alloc
     end
   end
 
+  // count multicast grants
+  // Granted multicasts have disjoint outputs and each takes two or more of the five, so at most
+  // two are granted in one cycle and two bits hold the count.
+  always_comb begin
+    mc_grant_count = 2'd0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      mc_grant_count = mc_grant_count + 2'(mc_grant[i]);
+    end
+  end
+
   // spend credits and move locks
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
@@ -415,7 +426,7 @@ module switch_alloc
       waiting <= '0;
       age_order <= '0;
       reserve_slot <= '0;
-      evt_mcast <= 1'b0;
+      evt_mcast <= 2'd0;
     end else begin
       mcast_pointer <= mcast_pointer_next;
       for (int s = 0; s < SLOTS; s++) begin
@@ -425,7 +436,7 @@ module switch_alloc
       if (!reserve_live) begin
         reserve_slot <= candidate;
       end
-      evt_mcast <= |mc_grant;
+      evt_mcast <= mc_grant_count;
     end
   end
 
