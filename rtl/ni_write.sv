@@ -212,6 +212,7 @@ module ni_write
   logic drain_fire;
   logic burst_end;
   logic [39:0] address_step;
+  logic [39:0] align_mask;
   logic [11:0] window_mask;
   logic error_grant;
 
@@ -273,6 +274,7 @@ module ni_write
   assign drain_fire = w_valid && (phase == PHASE_DRAIN);
   assign w_ready = ((phase == PHASE_BODY) && packet_room) || (phase == PHASE_DRAIN);
   assign address_step = 40'(WRITE_PACKET_BEATS) << act_size;
+  assign align_mask = 40'hFF_FFFF_FFFF << act_size;
   assign window_mask = (12'd16 << act_size) - 12'd1;
 
   always_ff @(posedge clk) begin
@@ -324,8 +326,9 @@ module ni_write
   );
 
   // The offset has already moved past the packet, so 0 means that the packet
-  // ended at the wrap point and the next one starts at the window base. The
-  // tile bits above bit 39 never change.
+  // ended at the wrap point and the next one starts at the window base. Only
+  // the first beat of a burst may be unaligned, so the next packet starts from
+  // the address aligned down to the size. The tile bits above bit 39 never change.
   always_ff @(posedge act_clk) begin
     if (act_fresh) begin
       act_header <= {aw_op, aw_mask, aw_src, aw_dst};
@@ -333,7 +336,7 @@ module ni_write
     end else if (act_wrap && (act_offset == 4'd0)) begin
       act_addr[11:0] <= act_addr[11:0] & ~window_mask;
     end else begin
-      act_addr[39:0] <= act_addr[39:0] + address_step;
+      act_addr[39:0] <= (act_addr[39:0] & align_mask) + address_step;
     end
   end
 
