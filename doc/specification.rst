@@ -834,7 +834,9 @@ against a transaction-level reference model. You select a run with
      -
    * - ``regs``
      - reset values, access rules, counters, ``MESH_BOUNDS`` and ``STATUS``,
-       a two-beat barrier answered SLVERR
+       a two-beat barrier answered SLVERR, ``MCAST_GRANTS`` counting all 10
+       flits of two 5-flit multicasts with disjoint outputs granted in the
+       same cycles
      -
    * - ``table``
      - reductions in opposite orders within and past the table bound,

@@ -2340,6 +2340,24 @@ module arles_tb;
       bound_y = 4'd15;
     endtask
 
+    // Move the tile to other straps. The straps change only inside a core reset, so the
+    // block sees them as static.
+    static task retile(input int x, input int y);
+      fork
+        core_reset(10);
+        begin
+          repeat (3) @(negedge clk_core);
+          tx = x;
+          ty = y;
+          tile_x = 4'(x);
+          tile_y = 4'(y);
+        end
+      join
+      defaults();
+      wait_cycles(20);
+      progress($sformatf("tile moved to (%0d,%0d) under a core reset", x, y));
+    endtask
+
     static task cfg_reset(input int cycles);
       @(negedge clk_cfg);
       rst_cfg_n = 0;

@@ -1864,6 +1864,45 @@
 
       progress("regs: TABLE_FULL from reductions past the table bound, one input held");
       table_past_bound_held();
+
+      mcast_grants_together();
+    endtask
+
+    // Two multicasts with disjoint outputs are granted in the same cycles, head and body
+    // flits alike, and MCAST_GRANTS counts every flit of both.
+    static task mcast_grants_together();
+      link_packet west;
+      link_packet east;
+      link_packet west_out;
+      link_packet north_out;
+      logic [31:0] value;
+
+      progress("regs: tile (13,13), 5-flit multicasts from W (to E and L) and E (to N and S) in the same cycle, MCAST_GRANTS rises by 10");
+      retile(13, 13);
+      reg_write(REG_CTRL, 32'h1);
+      reg_write(REG_MCAST_GRANTS, 32'h0);
+      reg_expect(REG_MCAST_GRANTS, 32'h0, "MCAST_GRANTS before the two multicasts");
+      link_hold[PORT_W] = 1;
+      link_hold[PORT_E] = 1;
+      west = link_multicast(PORT_W, OP_MCAST, 0, 13, 13, 13, 2, 0, 4, 4'd1, 1);
+      west_out = pool[PORT_E][0][pool[PORT_E][0].size() - 1];
+      east = link_multicast(PORT_E, OP_MCAST, 14, 13, 13, 14, 0, 2, 4, 4'd2, 1);
+      north_out = pool[PORT_N][0][pool[PORT_N][0].size() - 1];
+      if (west.flits[0].side != 32'h0102_D0DD || east.flits[0].side != 32'h0120_DEED) fail($sformatf("bench: multicast heads %08h and %08h", west.flits[0].side, east.flits[0].side));
+      if (mcast_fork(PORT_W, tx, ty, west.flits[0].side, bound_x, bound_y) != 5'b10010) fail("bench: the W multicast does not fork to E and L");
+      if (mcast_fork(PORT_E, tx, ty, east.flits[0].side, bound_x, bound_y) != 5'b00101) fail("bench: the E multicast does not fork to N and S");
+      @(negedge clk_core);
+      link_hold[PORT_W] = 0;
+      link_hold[PORT_E] = 0;
+      wait_quiet(500, "two multicasts in the same cycle");
+      if (west_out.done && north_out.done) begin
+        if (west_out.first_cycle != north_out.first_cycle) note($sformatf("the two multicast heads left at cycles %0d and %0d, not together", west_out.first_cycle, north_out.first_cycle));
+        else progress($sformatf("regs: both multicast heads left at cycle %0d", west_out.first_cycle));
+      end
+      wait_cycles(10);
+      reg_read(REG_MCAST_GRANTS, value);
+      if (value != 32'd10) fail($sformatf("MCAST_GRANTS reads %0d after two 5-flit multicasts granted in the same cycles, expected 10 (every multicast flit granted)", value));
+      else progress("regs: MCAST_GRANTS counted 10 flits of the two multicasts");
     endtask
 
     // A two-input reduction on W and E with this tile as root, or on W and L through a
