@@ -825,7 +825,9 @@ against a transaction-level reference model. You select a run with
        to back while W trickles in, W data that waits for a later read,
        WRAP writes and reads, the worst B response across the packets of a
        burst on every ID, a collective that waits for its ID's unicast B on
-       every ID, stray R and B responses (dropped, ``STATUS.NI_ERR`` set)
+       every ID, stray R and B responses (dropped, ``STATUS.NI_ERR`` set), a
+       27-beat INCR write of 4-byte beats from an unaligned address whose
+       packets must each start at the AXI4 address of their first beat
      - ``local_output_pct`` 100
    * - ``reset_core``, ``reset_cfg``
      - each reset alone in mid-traffic, and an access in the first cycle

@@ -209,6 +209,31 @@ package arles_ref_pkg;
     return (start & ~(window - 40'd1)) | ((start + 40'(beat * 32)) & (window - 40'd1));
   endfunction
 
+  // AXI4 address of one beat of an INCR burst. Only the first beat keeps an unaligned start,
+  // and every later beat lies at the start aligned down to the size plus its beats.
+  function automatic logic [47:0] incr_beat_address(input logic [47:0] start, input logic [2:0] size, input int beat);
+    /* verilator no_inline_task */
+    logic [39:0] aligned;
+    if (beat == 0) return start;
+    aligned = start[39:0] & ~((40'd1 << size) - 40'd1);
+    return {start[47:40], aligned + (40'(beat) << size)};
+  endfunction
+
+  // AXI4 byte lanes of one beat of an INCR burst on the 32-byte bus
+  function automatic logic [31:0] incr_beat_lanes(input logic [47:0] start, input logic [2:0] size, input int beat);
+    /* verilator no_inline_task */
+    logic [47:0] address;
+    int first;
+    int last;
+    logic [31:0] lanes;
+    address = incr_beat_address(start, size, beat);
+    first = int'(address[4:0]);
+    last = int'(address[4:0] & ~((5'd1 << size) - 5'd1)) + (1 << size) - 1;
+    lanes = '0;
+    for (int lane = first; lane <= last; lane++) lanes[lane] = 1;
+    return lanes;
+  endfunction
+
   // Beats of the next packet of a write burst. A 16-beat WRAP burst is also cut at its wrap
   // point, position being the beat's place in the wrap window.
   function automatic int next_packet_beats(input int left, input bit cut_at_wrap, input int position);
@@ -487,6 +512,7 @@ package arles_ref_pkg;
     logic [47:0] addr;
     int len;
     logic [1:0] burst;
+    logic [2:0] size;
     logic [19:0] user;
     logic [255:0] data[$];
     logic [31:0] strb[$];
@@ -511,6 +537,7 @@ package arles_ref_pkg;
       hold_after = -1;
       resp_expected = 2'b00;
       burst = BURST_INCR;
+      size = 3'd5;
     endfunction
   endclass
 

@@ -587,7 +587,7 @@ module arles_tb;
         axi_slv_awid <= aw_current.id;
         axi_slv_awaddr <= aw_current.addr;
         axi_slv_awlen <= 8'(aw_current.len);
-        axi_slv_awsize <= 3'd5;
+        axi_slv_awsize <= aw_current.size;
         axi_slv_awburst <= aw_current.burst;
         axi_slv_awuser <= aw_current.user;
       end else begin
@@ -1880,7 +1880,7 @@ module arles_tb;
         string tag;
         beats = next_packet_beats(txn.len + 1 - first, cut, position);
         if (cut) address = {txn.addr[47:40], beat_address(txn.addr[39:0], txn.len, BURST_WRAP, first)};
-        else if (txn.burst == BURST_INCR) address = txn.addr + 48'(first * 32);
+        else if (txn.burst == BURST_INCR) address = incr_beat_address(txn.addr, txn.size, first);
         else address = txn.addr;
         tag = count == 1 ? txn.tag : $sformatf("%s packet %0d", txn.tag, index);
         if (dx == tx && dy == ty) begin
@@ -1898,6 +1898,7 @@ module arles_tb;
         end else begin
           link_packet packet;
           packet = ni_packet(head_side(KIND_WRITE, OP_UNICAST, 4'h0, 4'h0, 4'(ty), 4'(tx), 4'(dy), 4'(dx)), address, beats - 1, txn.id, txn.data, txn.strb, first, 0);
+          packet.flits[0].data[58:56] = txn.size;
           packet.flits[0].data[60:59] = packet_burst;
           packet.tag = tag;
           expect_packet(unicast_port(tx, ty, dx, dy), packet);
@@ -1961,7 +1962,7 @@ module arles_tb;
           logic [47:0] address;
           int group;
           beats = (len + 1 - first) > WRITE_PACKET_BEATS ? WRITE_PACKET_BEATS : (len + 1 - first);
-          address = txn.addr + 48'(first * 32);
+          address = incr_beat_address(txn.addr, txn.size, first);
           txn_by_addr[address] = txn;
           group_next++;
           group = group_next;
@@ -1970,6 +1971,7 @@ module arles_tb;
               link_packet packet;
               logic [255:0] reach;
               packet = ni_packet(side, address, beats - 1, id, txn.data, txn.strb, first, 0);
+              packet.flits[0].data[58:56] = txn.size;
               packet.group = group;
               packet.tag = $sformatf("%s packet %0d", txn.tag, packet_index);
               expect_packet(o, packet);
@@ -2148,7 +2150,7 @@ module arles_tb;
             data.push_back(job.result[start + beat]);
             packet_strb.push_back(32'hFFFF_FFFF);
           end
-          job.result_writes.push_back(expect_local_write(job.addr + 48'(start * 32), packet_beats(beats, index) - 1, data, packet_strb, null,
+          job.result_writes.push_back(expect_local_write(incr_beat_address(job.addr, 3'd5, start), packet_beats(beats, index) - 1, data, packet_strb, null,
                                                          $sformatf("%s result packet %0d", job.tag, index)));
         end
         if (op == OP_BARRIER) begin
@@ -2195,7 +2197,7 @@ module arles_tb;
       logic [31:0] strb[$];
       int start;
       start = index * WRITE_PACKET_BEATS;
-      return ni_packet(job.side, job.addr + 48'(start * 32), packet_beats(job.beats, index) - 1, job.id, data, strb, start, 1);
+      return ni_packet(job.side, incr_beat_address(job.addr, 3'd5, start), packet_beats(job.beats, index) - 1, job.id, data, strb, start, 1);
     endfunction
 
     // the contributions of one input, packet by packet, sent in order on its link

@@ -1215,6 +1215,63 @@
       first = master_write(tx + 1, ty, 1, 4'd5, 4'd7, 0, 0);
       second = master_write(tx + 1, ty, 1, 4'd6, 4'd14, 0, 0);
       wait_quiet(500, "reserved op");
+
+      unaligned_write();
+    endtask
+
+    // Every beat of an INCR burst after the first lies at the start aligned down to the
+    // size, plus its beats, so each packet cut from the burst starts at its first beat.
+    static task unaligned_write();
+      master_txn txn;
+      link_packet packets[$];
+      logic [47:0] starts[4];
+      int lengths[4];
+      int heads;
+      int position;
+
+      progress("axi: tile (5,10), a 27-beat INCR write of 4-byte beats from 7A0D_3FF1_D68A to (10,7), each W beat on its own byte lanes");
+      retile(5, 10);
+      starts = '{48'h7A0D_3FF1_D68A, 48'h7A0D_3FF1_D6A8, 48'h7A0D_3FF1_D6C8, 48'h7A0D_3FF1_D6E8};
+      lengths = '{7, 7, 7, 2};
+      txn = new_write(48'h7A0D_3FF1_D68A, 26, 4'd14, 20'h0);
+      txn.size = 3'd2;
+      for (int beat = 0; beat <= txn.len; beat++) txn.strb[beat] = incr_beat_lanes(txn.addr, txn.size, beat);
+      if (txn.strb[0] != 32'h0000_0C00 || txn.strb[8] != 32'h0000_0F00) fail($sformatf("bench: beat lanes %08h and %08h", txn.strb[0], txn.strb[8]));
+      txn.tag = "unaligned 4-byte INCR write id 14 to (10,7)";
+      plan_unicast_write(txn, 10, 7);
+      packets = made_packets;
+      if (packets.size() != 4) fail($sformatf("bench: the unaligned write makes %0d packets", packets.size()));
+      foreach (packets[k]) begin
+        if (k < 4 && (packets[k].flits[0].data[47:0] != starts[k] || int'(packets[k].flits[0].data[55:48]) != lengths[k])) begin
+          fail($sformatf("bench: packet %0d planned at %012h len %0d", k, packets[k].flits[0].data[47:0], packets[k].flits[0].data[55:48]));
+        end
+      end
+      aw_queue.push_back(txn);
+      record_flits[PORT_E].delete();
+      record_on[PORT_E] = 1;
+      wait_quiet(1000, "unaligned INCR write");
+      record_on[PORT_E] = 0;
+
+      // compare each head on E with the AXI4 address of its packet's first beat
+      heads = 0;
+      position = 0;
+      foreach (record_flits[PORT_E][i]) begin
+        flit_t flit;
+        flit = record_flits[PORT_E][i];
+        if (flit.vc != 0) continue;
+        if (position == 0 && side_kind(flit.side) == KIND_WRITE) begin
+          if (heads < 4 && flit.data[47:0] != starts[heads]) begin
+            fail($sformatf("unaligned INCR write: packet %0d left E at %012h len %0d, the AXI4 address of its first beat (beat %0d) is %012h",
+                 heads, flit.data[47:0], flit.data[55:48], heads * WRITE_PACKET_BEATS, starts[heads]));
+          end else if (heads < 4) begin
+            progress($sformatf("axi: packet %0d left E at %012h len %0d size %0d", heads, flit.data[47:0], flit.data[55:48], flit.data[58:56]));
+          end
+          heads++;
+        end
+        position = flit.last ? 0 : position + 1;
+      end
+      if (heads != 4) fail($sformatf("unaligned INCR write: %0d packet heads left E, expected 4", heads));
+      if (!txn.finished) fail("unaligned INCR write got no B");
     endtask
 
     // Every write burst leaves as packets of at most 8 beats, each answered with a B, and
