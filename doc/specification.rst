@@ -845,9 +845,11 @@ against a transaction-level reference model. You select a run with
        two open reductions with one header, repeated reductions of two
        headers delivered in opposite orders, five-flow reductions in which
        two heads arrive ahead and the other two arrive together 0 to 4
-       cycles later, in every input order, and a reduction of S and L whose
+       cycles later, in every input order, a reduction of S and L whose
        result must leave within 100 cycles of its last contribution while
-       W and E stream sixty short reductions through the pick
+       W and E stream sixty reductions of 2 to 5 flits through the pick, and
+       north-south reductions that must be written within 100 cycles while
+       their inputs alternate VC0 and VC1 (see the last item below)
      -
    * - ``random``
      - mixed traffic with back-pressure on every port (``+seed=16`` and
@@ -884,13 +886,20 @@ The bench has these known gaps:
   have not been checked for that fault.
 * The specification does not state the round-robin order of the ports, so
   the check holds only the fairness rules above.
-* A head that waits for its lookup can wait as long as two other inputs
-  keep offering heads that pair without a lookup, because such a pair
-  cancels the lookup in each cycle it is taken. With streams of 2-flit and
-  5-flit reductions on two inputs, a third input's head waited until the
-  streams ended, and in the random run of ``+seed=16`` a head whose input
-  offered VC0 and VC1 in alternate cycles waited over 100 cycles. The
-  specification gives no bound on this wait, the 100-cycle bound of the
-  ``table`` case is the bench's own, and that case keeps clear of the
-  starving patterns, so no run bounds the wait.
+* The ``table`` run holds a reduction head's wait for its lookup in two
+  patterns that can starve it, each to 100 cycles from the reduction's last
+  contribution to its result (``LOOKUP_WAIT_CYCLES`` in the testbench). In
+  the first, an S head waits while W and E stream 2-flit or 5-flit
+  reductions whose heads pair without a lookup. In the second, at tile
+  (7,7), N and S carry 9-flit READ_RESP packets on VC1 in both directions,
+  so each offers a reduction head only every other cycle, while W and E
+  stream 2-flit and 5-flit FP32 reductions. Five 2-beat INT32 reductions of
+  N and S follow 400 cycles apart, with S 1 to 30 cycles behind N, and the
+  case stops at the first late one. The specification gives no bound yet,
+  so the 100 cycles are the bench's own. The stream is held to 61 open
+  flits as seen at the pins, from a reduction's first head in to its result
+  out on N. That count includes flits still queued at the inputs, so the
+  stream pauses more often than one held to the table's own count would.
+  Lookups lost in other ways, such as to a head allocation in the same
+  cycle, are met only as far as these streams produce them.
 

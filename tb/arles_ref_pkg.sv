@@ -557,6 +557,7 @@ package arles_ref_pkg;
     bit notify_head;
     bit done;
     int send_cycle;
+    int end_cycle;
     int first_cycle;
     int done_cycle;
     int flit_cycles[$];
@@ -570,6 +571,7 @@ package arles_ref_pkg;
       body_side_mask = '1;
       body_data_mask = '1;
       send_cycle = -1;
+      end_cycle = -1;
       first_cycle = -1;
       done_cycle = -1;
     endfunction

@@ -27,6 +27,9 @@ module arles_tb;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
+  // longest wait of a reduction from its last contribution at the pins to its merged result
+  localparam int LOOKUP_WAIT_CYCLES = 100;
+
   // clocks, resets and straps
   logic clk_core;
   logic clk_cfg;
@@ -403,6 +406,7 @@ module arles_tb;
         send_index[d][chosen]++;
         if (send_index[d][chosen] == packet.flits.size()) begin
           send_index[d][chosen] = 0;
+          packet.end_cycle = cycle;
           void'(send_queue[d][chosen].pop_front());
           if (packet.notify && !packet.notify_head && packet.txn != null) packet.txn.remote_delivered++;
         end

@@ -2153,13 +2153,14 @@
     endtask
 
     // A reduction of S and L meets a stream of sixty short FP32 reductions from W and E,
-    // merged here on their way to the root. Once the S head has looked up its entry, the
-    // stream's heads may not be paired without a lookup, and the S head is stored in one of
-    // those lookup cycles. Its result then leaves long before the stream ends.
+    // merged here on their way to the root. The S head must get its lookup while the
+    // stream's heads pair without one, so its result leaves long before the stream ends.
+    // Streams of 2-flit and 5-flit packets are the ones in which a head can lose every
+    // lookup to those pairs.
     static task head_beside_stream();
-      int lengths[2];
+      int lengths[4];
       int delays[3];
-      lengths = '{2, 3};
+      lengths = '{1, 2, 3, 4};
       delays = '{20, 30, 45};
       foreach (lengths[l]) begin
         foreach (delays[d]) begin
@@ -2193,14 +2194,14 @@
           inject_reduction(held, 5'b10000);
           start = cycle;
 
-          // wait for the held result, at most 100 cycles
+          // wait for the held result
           waited = 0;
-          while (!reduction_done(held) && waited < 100) begin
+          while (!reduction_done(held) && waited < LOOKUP_WAIT_CYCLES) begin
             @(negedge clk_core);
             waited++;
           end
           if (!reduction_done(held)) begin
-            fail($sformatf("%s: no result within 100 cycles of the local contribution, while the stream still ran", label));
+            fail($sformatf("%s: no result within %0d cycles of the local contribution, while the stream still ran", label, LOOKUP_WAIT_CYCLES));
           end else if (reduction_done(stream[59])) begin
             fail($sformatf("bench: %s: the stream ended first, so the case proves nothing", label));
           end else begin
@@ -2289,6 +2290,164 @@
 
       progress("table: TABLE_FULL with one input held, same order");
       table_past_bound_held();
+
+      retile(7, 7);
+      progress($sformatf("table: tile (7,7), W and E stream 2- and 5-flit FP32 reductions toward (7,12) while N and S carry 9-flit READ_RESP packets on VC1; every 400 cycles a 2-beat INT32 reduction of N and S must be written within %0d cycles", LOOKUP_WAIT_CYCLES));
+      starved_lookup();
+    endtask
+
+    // At tile (7,7), W and E stream FP32 reductions of one header (src (3,7), mask_x 8, root
+    // (7,12)) whose heads pair without a lookup, while N and S carry 9-flit READ_RESP packets
+    // on VC1 in both directions, so each offers VC0 only every other cycle. Five 2-beat INT32
+    // reductions of N and S (src (7,3), mask_y 8, root here) follow 400 cycles apart, with
+    // the S contribution sent 1 to 30 cycles after the N one, and each must be written within
+    // LOOKUP_WAIT_CYCLES of its last contribution.
+    static task starved_lookup();
+      reduction_job live[$];
+      link_packet live_west[$];
+      link_packet live_east[$];
+      reduction_job pending;
+      bit active;
+      link_packet parts[2];
+      int gaps[5];
+      int stream_flits;
+      int streamed;
+      int injected;
+      int merged;
+      int due;
+      int south_due;
+      int entered;
+      int waited;
+      int watchdog;
+      int start;
+      int stop_cycle;
+      bit late;
+      bit stop;
+      logic [31:0] value;
+
+      // Software may keep 64 flits open here, so the stream gets 61 beside the 3 of a
+      // north-south reduction. A stream reduction counts from its first head at the pins
+      // to its whole result on N.
+      stream_flits = 61;
+      gaps = '{1, 20, 3, 10, 30};
+      watchdog = 3000;
+      fpu_allowed_ops = 4'b0001;
+      streamed = 0;
+      injected = 0;
+      merged = 0;
+      active = 0;
+      south_due = -1;
+      late = 0;
+      stop = 0;
+      stop_cycle = 0;
+      start = cycle;
+      due = cycle + 50;
+      while (!stop || (live.size() > 0 && cycle - stop_cycle < watchdog)) begin
+        int open_flits;
+        int unsent;
+        @(negedge clk_core);
+
+        // retire finished stream reductions in order
+        while (live.size() > 0 && reduction_done(live[0])) begin
+          streamed++;
+          void'(live.pop_front());
+          void'(live_west.pop_front());
+          void'(live_east.pop_front());
+        end
+
+        // count the open stream flits and keep four reductions queued
+        open_flits = 0;
+        unsent = 0;
+        foreach (live[k]) begin
+          if (live_west[k].send_cycle >= 0 || live_east[k].send_cycle >= 0) open_flits += live[k].beats + 1;
+          else unsent++;
+        end
+        while (!stop && unsent < 4) begin
+          reduction_job job;
+          link_packet west;
+          link_packet east;
+          job = make_reduction(OP_FP32_ADD, tx, ty + 5, tx - 4, ty, 8, 0, $urandom_range(1) == 0 ? 1 : 4, 4'($urandom_range(15)));
+          if (job.expect_set != 5'b01010) fail($sformatf("bench: stream expects inputs %05b", job.expect_set));
+          west = contribution_packet(job, 0, job.contribution[PORT_W]);
+          east = contribution_packet(job, 0, job.contribution[PORT_E]);
+          west.tag = $sformatf("%s contribution on W", job.tag);
+          east.tag = $sformatf("%s contribution on E", job.tag);
+          send_packet(PORT_W, west);
+          send_packet(PORT_E, east);
+          live.push_back(job);
+          live_west.push_back(west);
+          live_east.push_back(east);
+          unsent++;
+        end
+
+        // hold W and E at a packet boundary while the next reduction would pass 61 open flits
+        link_hold[PORT_W] = 0;
+        link_hold[PORT_E] = 0;
+        foreach (live[k]) begin
+          if (live_west[k].send_cycle < 0 && live_east[k].send_cycle < 0) begin
+            link_hold[PORT_W] = send_index[PORT_W][0] == 0 && open_flits + live[k].beats + 1 > stream_flits;
+            link_hold[PORT_E] = send_index[PORT_E][0] == 0 && open_flits + live[k].beats + 1 > stream_flits;
+            break;
+          end
+        end
+        if (!stop) begin
+          // keep 9-flit read responses crossing N and S on VC1
+          if (send_queue[PORT_N][1].size() < 2) void'(transit(PORT_N, PORT_S, 1, WRITE_PACKET_BEATS + 1, 1));
+          if (send_queue[PORT_S][1].size() < 2) void'(transit(PORT_S, PORT_N, 1, WRITE_PACKET_BEATS + 1, 1));
+
+          // send the next north-south reduction 400 cycles after the previous one, once it is written
+          if (!active && injected < 5 && cycle >= due) begin
+            pending = make_reduction(OP_INT_ADD, tx, ty, tx, ty - 4, 0, 8, 2, 4'(injected));
+            active = 1;
+            if (pending.expect_set != 5'b00101) fail($sformatf("bench: north-south reduction expects inputs %05b", pending.expect_set));
+            parts[0] = contribution_packet(pending, 0, pending.contribution[PORT_N]);
+            parts[1] = contribution_packet(pending, 0, pending.contribution[PORT_S]);
+            parts[0].tag = $sformatf("%s contribution on N", pending.tag);
+            parts[1].tag = $sformatf("%s contribution on S", pending.tag);
+            send_packet(PORT_N, parts[0]);
+            south_due = cycle + gaps[injected];
+            injected++;
+            due = cycle + 400;
+            late = 0;
+          end
+          if (south_due >= 0 && cycle >= south_due) begin
+            send_packet(PORT_S, parts[1]);
+            south_due = -1;
+          end
+
+          // time the result from the later contribution's last flit at the pins
+          entered = -1;
+          if (active) begin
+            if (parts[0].end_cycle >= 0 && parts[1].end_cycle >= 0) entered = parts[0].end_cycle > parts[1].end_cycle ? parts[0].end_cycle : parts[1].end_cycle;
+          end
+          if (entered >= 0) begin
+            if (reduction_done(pending)) begin
+              waited = reduction_done_cycle(pending) - entered;
+              merged++;
+              progress($sformatf("table: north-south reduction %0d (S lagging N by %0d) written %0d cycles after its last contribution",
+                       injected - 1, gaps[injected - 1], waited));
+              if (late) stop = 1;
+              active = 0;
+            end else if (!late && cycle - entered > LOOKUP_WAIT_CYCLES) begin
+              fail($sformatf("starved lookup: north-south reduction %0d (S lagging N by %0d) not written within %0d cycles of its last contribution, while W and E streamed %0d reductions",
+                   injected - 1, gaps[injected - 1], LOOKUP_WAIT_CYCLES, streamed));
+              late = 1;
+            end else if (cycle - entered > watchdog) begin
+              fail($sformatf("starved lookup: north-south reduction %0d still not written %0d cycles after its last contribution", injected - 1, watchdog));
+              stop = 1;
+            end
+          end
+          if (!active && injected == 5) stop = 1;
+          if (stop) stop_cycle = cycle;
+        end
+      end
+      link_hold[PORT_W] = 0;
+      link_hold[PORT_E] = 0;
+      if (merged == 5) progress($sformatf("table: all 5 north-south reductions merged in %0d cycles beside %0d stream reductions", cycle - start, streamed));
+      else fail($sformatf("starved lookup: %0d of 5 north-south reductions merged in %0d cycles (the case stops at the first late one)", merged, cycle - start));
+      wait_or_recover(3000, "starved lookup");
+      reg_read(REG_STATUS, value);
+      if (value[0] != 0) fail($sformatf("STATUS %08h: TABLE_FULL set while at most 64 flits were open", value));
     endtask
 
     // ------------------------------------------------------------------
