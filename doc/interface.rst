@@ -648,7 +648,8 @@ the core reset.
      - RW
      - 0
      - multicast flits granted to two or more outputs, head and body flits
-       alike, up to five in a cycle (one per input)
+       alike, every one of a cycle counted (at most two, since their
+       outputs are disjoint)
    * - 0x118
      - ``RED_OPS``
      - RW
