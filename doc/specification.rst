@@ -255,6 +255,20 @@ for its entry. The argument that such heads belong to one packet with no
 entry yet is kept beside the pairing logic in ``red_table``. The table part
 of that condition is taken from a register loaded in the cycle before, so a
 head entry that is completed or sent holds pairing back for one more cycle.
+The second stage takes effect even when the input offers its other VC in
+that cycle, because the head stays at the front of its queue until the pick
+takes it.
+
+A head can still lose its lookup to another input, to a pairing without
+lookup or to a head allocation, which cancels a lookup racing it and sends
+every pending head back to a lookup. A head that asked for a lookup and is
+not tracked has lost one. When no group of such heads holds the turn, all of
+them form one. While it holds the turn, only its heads are looked up, along
+with inputs that offer the header of one of its pending heads, which join
+it, and no heads are paired without a lookup. A head leaves the group when
+its input offers the packet's next flit. The other inputs therefore allocate
+at most the heads that they already hold, so the wait of every head in the
+group is bounded (interface specification, Where requests meet).
 
 Software may keep several reductions with one header open at once (the
 packets of one cut burst, or repeated reductions of one group), and every

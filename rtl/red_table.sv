@@ -200,6 +200,13 @@ module red_table
   logic [4:0]       lookup_waiting;
   logic [4:0][4:0]  head_same;
 
+  // heads that lost a lookup
+  logic [4:0]       lookup_tried;
+  logic [4:0]       lookup_lost;
+  logic [4:0]       turn;
+  logic [4:0]       turn_header;
+  logic [4:0]       turn_allowed;
+
   // offer registers of the link inputs
   // The pick reads the link inputs' offers from these registers beside it, not from the queues
   // across the core. Each input's grant loads them from its two next offers, exactly as it
@@ -350,7 +357,9 @@ module red_table
   // The table part of the rule is registered, because it is an OR over every entry. A head
   // entry becomes unsent and incomplete only when it is allocated, so the register also
   // clears on the allocation of an incomplete head. An entry completed or sent in the
-  // cycle before still holds the pair back for one cycle.
+  // cycle before still holds the pair back for one cycle. The register also clears while
+  // heads that lost a lookup hold the turn, or are about to take it, so that no pairing
+  // cancels their lookups.
   logic            heads_table_clear;
   logic            heads_clear;
   logic            head_pair_found;
@@ -761,7 +770,7 @@ module red_table
     if (!rst_n) begin
       heads_table_clear <= 1'b1;
     end else begin
-      heads_table_clear <= ~|(entry_valid & entry_head & ~entry_sent & ~entry_complete) & ~(head_allocate & ~complete);
+      heads_table_clear <= ~|(entry_valid & entry_head & ~entry_sent & ~entry_complete) & ~(head_allocate & ~complete) & ~|(turn | lookup_lost);
     end
   end
 
@@ -827,13 +836,35 @@ module red_table
     end
   end
 
+  // heads that lost a lookup go first, as one group
+  // A head that asked for a lookup and is not tracked, other than in the second stage of its
+  // own lookup, lost it to another input, to a pairing without lookup or to a head allocation.
+  // When no group holds the turn, all such heads form one. While it holds the turn, only its
+  // heads and inputs offering the header of one of its pending heads are looked up, and the
+  // latter join it. No heads are paired without a lookup, so the other inputs allocate at most
+  // the heads that they already hold. A head leaves once its input offers a body flit, which
+  // is taken from the offer registers and not from the pick's grant, to keep off the loop.
+  logic [4:0] head_passed;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      turn_header[j] = 1'b0;
+      for (int i = 0; i < 5; i++) begin
+        turn_header[j] = turn_header[j] | (turn[i] & pending[i] & header_equal[i][j]);
+      end
+    end
+    turn_allowed = (|turn) ? turn | turn_header : '1;
+    head_passed = offered & ~offer_head;
+    lookup_lost = lookup_tried & ~track_valid & ~(lookup_input & {5{lookup_valid}});
+  end
+
   // head lookup, first stage: choose one input and register its header
   logic [4:0]       lookup_grant;
   logic [HDR_W-1:0] lookup_select;
   logic [4:0]       waiting_next;
 
   always_comb begin
-    lookup_grant = rotate5(lookup_request & ~(lookup_input & {5{lookup_valid}}), lookup_mask);
+    lookup_grant = rotate5(lookup_request & ~(lookup_input & {5{lookup_valid}}) & turn_allowed, lookup_mask);
     lookup_select = '0;
     for (int i = 0; i < 5; i++) begin
       if (lookup_grant[i]) begin
@@ -848,6 +879,17 @@ module red_table
           waiting_next[i] = waiting_next[i] | (lookup_request[j] & header_equal[i][j]);
         end
       end
+    end
+  end
+
+  // update the group of heads that lost a lookup
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_tried <= '0;
+      turn <= '0;
+    end else begin
+      lookup_tried <= (lookup_tried | lookup_request) & ~head_passed;
+      turn <= ((|turn) ? turn | lookup_grant : lookup_lost) & ~head_passed;
     end
   end
 
@@ -880,7 +922,9 @@ module red_table
   end
 
   // head lookup, second stage: compare the registered header with every head entry
-  // An input that stopped offering since the first stage is skipped. Head entries of one
+  // The result is kept when the input offers its other VC in this cycle, because only the
+  // pick takes a reduction head from its queue, and the head is not taken in the first stage.
+  // An input already tracked, through a shared result, is skipped. Head entries of one
   // header are chained from the oldest, and each input joins them in that order, so the
   // inputs an entry has received are a subset of those of every older entry. An entry is
   // open to an input that every older unsent entry has received, and the head joins the one
@@ -903,7 +947,7 @@ module red_table
   logic [4:0]         lookup_load;
 
   always_comb begin
-    lookup_live = lookup_valid & |(lookup_input & lookup_request);
+    lookup_live = lookup_valid & ~|(lookup_input & track_valid);
     lookup_tail_received = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       lookup_match[e] = entry_valid[e] & entry_head[e] & (entry_header[e] == lookup_header_replica[e / LOOKUP_GROUP]);
