@@ -1135,12 +1135,23 @@ module red_table
   // The entry being left still reads as an unsent head when it is a one-flit packet, so it
   // is masked. Each half of the table masks it with its own copy of the active flag.
   logic [ENTRIES-1:0] head_waiting;
+  logic [ENTRIES-1:0] sender_above;
+  logic [ENTRIES-1:0] waiting_above;
+  logic [ENTRIES-1:0] sender_next_onehot;
+  logic [5:0]         sender_next_entry;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       head_waiting[e] = head_ready[e] & ~(sender_active_replica[e / 32] & sender_onehot[e]);
     end
   end
+
+  // take waiting heads in round robin from the last one taken
+  // A fixed lowest-first order let a stream that keeps refilling low entries hold back a
+  // complete result in a high entry for as long as the stream lasts.
+  assign waiting_above = head_waiting & sender_above;
+  assign sender_next_onehot = (|waiting_above) ? first64(waiting_above) : first64(head_waiting);
+  assign sender_next_entry = (|waiting_above) ? lowest64(waiting_above) : lowest64(head_waiting);
 
   // The one-hot copy holds the sender entry in every cycle, so the selects and updates of
   // the sender's entry need neither a decoder nor a 64-way binary select.
@@ -1150,11 +1161,15 @@ module red_table
       sender_active_replica <= '0;
       sender_entry <= '0;
       sender_onehot <= {{(ENTRIES - 1){1'b0}}, 1'b1};
+      sender_above <= '1;
     end else if (!sender_active || (sender_leave && sender_last)) begin
       sender_active <= |head_waiting;
       sender_active_replica <= {2{|head_waiting}};
-      sender_entry <= lowest64(head_waiting);
-      sender_onehot <= first64(head_waiting);
+      sender_entry <= sender_next_entry;
+      sender_onehot <= sender_next_onehot;
+      if (|head_waiting) begin
+        sender_above <= ~((sender_next_onehot << 1) - ENTRIES'(1));
+      end
     end else if (sender_leave) begin
       sender_entry <= sender_link;
       sender_onehot <= sender_link_onehot;
