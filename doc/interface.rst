@@ -807,6 +807,16 @@ Where requests meet
    * - two open reductions with one header
      - Merged in delivery order per input, as given in `Reductions and the
        table`_. The order is not free.
+   * - a reduction head beside inputs that keep sending reductions
+     - The head joins or opens its table entry within 950 cycles of its
+       first offer, however long the other inputs keep sending, when the
+       table has room and no input is more than one packet behind another
+       in any header. Heads that lost a lookup are looked up first, as one
+       group, and no two heads pair without a lookup until the group is
+       done.
+   * - complete results of different reductions
+     - Sent in round robin over the table entries, so a complete result
+       waits at most for the results ahead of it. The order is free.
    * - two writes from different sources to one address
      - The order is free.
    * - two requests with one AXI ID to two destinations

@@ -330,7 +330,9 @@ result sender needs no header store of its own. This is why the data of a
 reduction head, the AW descriptor, must be zero above bit 64. When the
 entry's received inputs equal its expected inputs, the finished result is
 read back through the pick's partial-sum read, in a cycle in which the pick
-issues no operation on a stored partial. It is sent toward the root in index
+issues no operation on a stored partial. The sender takes complete results
+in round robin over the entries, from the one after the last result sent,
+and each is sent toward the root in index
 order, head first, as one packet. Results leave through a 3-slot result buffer, which covers the two
 reads in flight and the slot at the local input at one flit per cycle.
 
@@ -921,8 +923,13 @@ The bench has these known gaps:
   so each offers a reduction head only every other cycle, while W and E
   stream 2-flit and 5-flit FP32 reductions. Five 2-beat INT32 reductions of
   N and S follow 400 cycles apart, with S 1 to 30 cycles behind N, and the
-  case stops at the first late one. The specification gives no bound yet,
-  so the 100 cycles are the bench's own. The stream is held to 61 open
+  case stops at the first late one. The 100 cycles are the bench's own,
+  far inside the interface specification's bound of 950 cycles for the
+  lookup, which follows from a count of the cycles that other inputs can
+  take and is argued from the RTL, not proved by a model or reached by a
+  run. The bound assumes that the waiting input offers its head at least
+  every other cycle, and the input queue's staging rule, which can leave a
+  bank unread for a cycle, is not counted in it. The stream is held to 61 open
   flits as seen at the pins, from a reduction's first head in to its result
   out on N. That count includes flits still queued at the inputs, so the
   stream pauses more often than one held to the table's own count would.
