@@ -325,16 +325,16 @@ unit needs two passes per flit, so the pick issues no operation in the cycle
 after an integer operation. A head flit is copied, not combined, and needs
 one pass. An entry stays busy from its pick until its write.
 
-A head's partial sum keeps the packet's header in bits 255:228, so the
-result sender needs no header store of its own. This is why the data of a
-reduction head, the AW descriptor, must be zero above bit 64. When the
-entry's received inputs equal its expected inputs, the finished result is
-read back through the pick's partial-sum read, in a cycle in which the pick
-issues no operation on a stored partial. The sender takes complete results
-in round robin over the entries, from the one after the last result sent,
-and each is sent toward the root in index
-order, head first, as one packet. Results leave through a 3-slot result buffer, which covers the two
-reads in flight and the slot at the local input at one flit per cycle.
+A head's partial sum keeps the packet's header in bits 255:228, so the result
+sender needs no header store of its own. This is why the data of a reduction
+head, the AW descriptor, must be zero above bit 64. When the entry's received
+inputs equal its expected inputs, the finished result is read back through the
+pick's partial-sum read, in a cycle in which the pick issues no operation on a
+stored partial. The sender takes complete results in round robin over the
+entries, from the one after the last result sent, and each is sent toward the
+root in index order, head first, as one packet. Results leave through a 3-slot
+result buffer, which covers the two reads in flight and the slot at the local
+input at one flit per cycle.
 
 A contribution that finds the table full waits at its input. The table has
 64 entries, which fixes the software bound on open reductions.
