@@ -613,6 +613,23 @@ Changes after freeze:
      - The four-state netlist check: the unreset counter stayed unknown
        through its load in the gate models and made the links' valid and
        last outputs unknown in the traffic phase.
+   * - ``5169cd6``
+     - The allocator's multicast event carries the number of fork grants of
+       the cycle (two bits), and ``MCAST_GRANTS`` adds it.
+     - A failing test (``regs``): two forks granted in the same cycles
+       raised ``MCAST_GRANTS`` by 5, not 10.
+   * - ``9652856``
+     - The write engine aligns the packet address down to the size before
+       it adds the next packet's eight beats.
+     - A failing test (``axi``): the later packets of an unaligned INCR
+       burst started at an address that no beat has.
+   * - ``818cdb3``, ``f4e48af``
+     - Heads that lost a lookup are looked up first, as one group, and the
+       result sender takes complete results in round robin.
+     - A failing test (``table``): a reduction head on an input that
+       alternated VC0 and VC1 lost every lookup while two other inputs
+       streamed reductions, and a complete result in a high entry waited
+       behind the stream's results.
 
 Throughput
 ----------
