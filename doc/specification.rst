@@ -902,12 +902,31 @@ reduction of S and L to 100 cycles after its last contribution while W and
 E stream sixty short reductions. The mutant stores the S head only when the
 stream has ended, and the check then passes with no survivor.
 
+The current draw passes with one survivor (number 96), which inverts the
+found flag in that same term for input S. A head of S that has found its
+entry would then hold pairs back instead of a pending one. That half never
+acts, because the entry of a found head is unsent and incomplete, and the
+registered table rule already holds pairs back for it. The other half lets
+two heads pair while S has a pending head. The allocation of the pair clears
+the pending S head like any head allocation, so the head loses its lookup, is
+looked up again and joins the entry that the pair opened. The results and
+their order stay the same, and only the cycle in which a result leaves moves.
+In ``table`` the affected results leave 2 to 18 cycles earlier. In 2,400
+random mixes of one to six reductions and 684 directed ones with S leading,
+run once outside the bench against a copy of the RTL with the mutant, no
+result left more than 18 cycles later than on the RTL. No bound in the
+specifications is that tight, so the survivor stays as a known gap.
+
 The bench has these known gaps:
 
 * The local input is never a contender in the round-robin check.
 * FIXED bursts and WRAP bursts other than 32-byte ones are not driven.
 * A mutant that keeps the skip flag of ``ni_target`` set is not seen at the
   pins, because the flag only shortens a search that gives the same answer.
+* Mutant 96 of the sign-off draw, the found flag of input S in the rule
+  that holds back pairing without a lookup, is not seen at the pins. It moves
+  only the cycle in which a result leaves, by at most 18 cycles in the runs
+  described above.
 * The flit and cycle records of the ``latency`` run are kept in an array of
   queues filled through a loop index, the pattern that made every reduction
   input identical in an earlier bench under Verilator 5.046. The records
