@@ -85,7 +85,8 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 # Time caps of the later stages: a stage that runs past its cap is stopped and fails.
 CTS_TIME := 90m
 # The global route of the cts-6 database took 41 minutes and its hold repair passed the old 60-minute cap.
-GRT_TIME := 120m
+# In run grt-14 the stage passed 120 minutes in its hold repair (1,179 endpoints at the start).
+GRT_TIME := 180m
 ROUTE_TIME := 360m
 FINISH_TIME := 60m
 

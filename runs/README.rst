@@ -680,3 +680,63 @@ sign-off runs compare their figures with it.
      - not run
      - +929 buffers, +1,483 hold cells
      - `whole_run.rst <whole_run.rst>`_
+   * - place-22
+     - ``8980c11`` RTL (the frozen RTL of ``4fd3dee``) with the pin order of ``b8f2f22``, ``make place``; a probe beside place-23
+     - global and detailed placement, repair, global route estimate
+     - -54.0
+     - -30.4
+     - not timed
+     - 60 (estimate)
+     - not run
+     - not kept
+     - `port_faults.rst <port_faults.rst>`_
+   * - cts-12
+     - ``8980c11`` RTL (place-22 database), ``make cts``
+     - clock tree, balance step, scan order, hold repair
+     - -233.8
+     - -187.5
+     - 0.1 ps SS, -40.4 ps FF
+     - not run
+     - not run
+     - +10,437 hold cells
+     - `port_faults.rst <port_faults.rst>`_
+   * - grt-13
+     - ``8980c11`` RTL (cts-12 database), ``make grt``
+     - global route failed on overflow (no ``ARLES_GRT_ALLOW_CONGESTION``); a second try was stopped in its hold repair after 570 iterations, the worst endpoint stuck at -104.5 ps
+     - not reported
+     - not reported
+     - stopped
+     - 80 (M6 44, M4 25)
+     - not run
+     - not reported
+     - `port_faults.rst <port_faults.rst>`_
+   * - place-23
+     - ``f4e48af`` (the mends of the four port faults), ``make place``
+     - global and detailed placement, repair, global route estimate
+     - -140.4
+     - -120.5
+     - not timed
+     - 81 (estimate)
+     - not run
+     - 37,471 (49%)
+     - `port_faults.rst <port_faults.rst>`_
+   * - cts-13
+     - ``f4e48af`` (place-23 database), ``make cts``
+     - clock tree, balance step, scan order, hold repair
+     - -230.5
+     - -375.5
+     - -79.1 ps SS, -77.2 ps FF
+     - not run
+     - not run
+     - 39,791; +11,025 hold cells
+     - `port_faults.rst <port_faults.rst>`_
+   * - grt-14
+     - ``f4e48af`` (cts-13 database), ``make grt`` with ``ARLES_GRT_ALLOW_CONGESTION=1``
+     - global route, design and hold repair, incremental route, in 7,155 s
+     - -470.7 (global-route parasitics)
+     - -1,111.8
+     - 21.1 ps SS, -11.9 ps FF
+     - 26 (M6 16)
+     - not run
+     - 40,300; +1,871 buffers, +1,265 hold cells
+     - `port_faults.rst <port_faults.rst>`_
