@@ -15,69 +15,65 @@ The picture is the routed database of run route-9 (cells and M1 to M4), drawn by
 
 **Status: not signed off.** The RTL, the testbench, the protocol models, the
 specification and the flow to GDS are in place, and RTL freeze is declared at `d2bf9c0`
-with the core fixed at 340.146 x 226.80 um. Two changes after freeze have a reason from
-a report: `3ea10c8` (the NI's response flit, from the placement reports) and `4fd3dee` (a
-reset on the NI write engine's packet counter, from the four-state check).
+with the core fixed at 340.146 x 226.80 um. Six changes after freeze have a reason from a
+report or a failing test, listed in the specification (RTL freeze). The last four mend
+faults seen at the ports (`runs/port_faults.rst`): `MCAST_GRANTS` counts both forks
+granted in one cycle (`5169cd6`), the later packets of an unaligned INCR burst start at
+their first beat's AXI4 address (`9652856`), a reduction head no longer starves for its
+table lookup and complete results leave in round robin (`818cdb3`, `f4e48af`). The east
+and west link pins now face each other across abutted tiles (`b8f2f22`), which the
+floorplan check holds.
 
-- Route-9 is the routed database with the most sign-off checks reported so far:
-  `make` from a clean build of `daf66ba` (the RTL of `4fd3dee`, the grid of `ad2f687`) to
-  GDS, with the detailed router's first pass only (`runs/signoff_pass.rst`). Every check of
-  `signoff/arles_rtr.toml` but four ran on it in seven split runs with `--record`
-  (signoff-5, `runs/whole_run.rst`), which wrote `runs/signoff.csv`. Function, logic,
-  equivalence, crossings, placement, macros, grid, power, corners and parasitics pass;
-  slack, electrical, IR, routing, DRC and LVS fail, as listed in `signoff/pending`.
-- Clocks, sdc, constrained and exceptions are not reported. They read the command's
-  timing audit, which traces each of 4,674 ports at about 73 a minute and runs the two
-  modes one after the other. A whole run (signoff-4) was stopped after 175 minutes with
-  the shift mode's audit three quarters done. At that rate a whole run takes about
-  seven hours.
-- On route-9 the extracted setup slack is -456.1 ps at SS with 7,745 failing endpoints,
-  and hold is -16.1 ps at FF on 104 endpoints. The worst paths run from every data macro
-  to the offload operand register, through cells that the router's longer wires left too
-  small (an AND3x1 at 612 ps of slew). The detailed router's first pass leaves 60,253
-  markers, and the GDS has 2,909 shorts.
-- A pass to the global route (place-21, cts-11, grt-12: the flow of `0490d7e` with the
-  grid of probe ir-2) ran the clock balance step and the slew repair at global route for
-  the first time: hold is
-  met at both corners at global route (19.5 ps SS, 0.2 ps FF), the offload paths are off
-  the top of the list, and setup is -340.1 ps, now on the reduction table's match path.
-  The global route left 31 edges of overflow on M6. The pass was not routed.
-- Static IR drop on route-9 is 4.33% on VDD and 3.41% on VSS against 3%. The grid of this
-  revision feeds the rail ends beside each macro from the nearest slot on the rows and
-  gives every macro at least four straps of each net. Rebuilt alone on a copy of route-9
-  (probe ir-3) it reads 3.004% on VDD, at the port buffers of the south-east corner, and
-  2.58% on VSS. It has not been placed or routed.
-- A repair stage on the routed database was tried (probe rep-1) and is not in the flow:
-  its incremental global route had not ended after 70 minutes.
+- The bench, coverage and mutants pass on the RTL of `f4e48af` (`make front`): port
+  throughput 99.4%, head latency 5 cycles, reduction throughput 100%. One mutant
+  survives and is listed in the specification's bench gaps.
+- The layout of `f4e48af` (place-23, cts-13, grt-14, ROUTE_STATUS) is the design's
+  current layout. At global route its setup slack is -470.7 ps at SS (TNS -1,111.8 ns),
+  on the reduction pick loop, which the lookup mend lengthened by about 90 ps at
+  placement (place-22 on the frozen RTL: -54.0 ps; place-23: -140.4 ps). Hold is 21.1 ps
+  at SS and -11.9 ps at FF, and the global route left 26 edges of overflow.
+  SIGNOFF_STATUS
+- Route-9 (the frozen RTL of `4fd3dee`, the grid of `ad2f687`, the detailed router's first
+  pass only; `runs/signoff_pass.rst`) is the routed database with the most sign-off
+  checks reported: every check but four ran in seven split runs (signoff-5,
+  `runs/whole_run.rst`), which wrote `runs/signoff.csv`. Function, logic, placement,
+  macros, grid, power, corners and parasitics pass; slack (-456.1 ps at SS, -16.1 ps of
+  hold at FF), electrical, IR (4.33%), routing, DRC and LVS (2,909 shorts) fail.
+- Clocks, sdc, constrained and exceptions are not reported on any routed database. They
+  read the command's timing audit, which traced about 73 of 4,674 ports a minute, one
+  mode after the other, in the whole run signoff-4, stopped after 175 minutes.
+- The grid of this revision feeds every macro's rail ends from the nearest slot on the
+  rows and gives every macro at least four straps of each net. Rebuilt alone on a copy
+  of route-9 (probe ir-3) it read 3.004% on VDD and 2.58% on VSS. IR_STATUS
 - The four-state check passes on the placed and routed netlists of `4fd3dee`, and the
-  scan shift check on the routed one.
+  scan shift check on the routed one; neither has run on the layout of `f4e48af`.
 
-The bench figures, mutants and coverage come from signoff-5 on the RTL of `4fd3dee`; the
-flow figures name their run. The routed figures are those of route-9, built by
-`daf66ba`; the sign-off runs, probes and the pass of `runs/whole_run.rst` started from
-`0490d7e`. `runs/` has the records and `signoff/pending` every open item.
+The bench figures, mutants and coverage come from `make front` on `f4e48af`; the flow
+figures name their run. The figures of place-23 to route-11 come from a clean build of
+`f4e48af`; the other routed and sign-off figures are those of route-9, built by `daf66ba`.
+`runs/` has the records and `signoff/pending` every open item.
 
 ## Targets and results
 
 | Target (Arles-RTR requirements) | Measured | Run |
 |---|---|---|
-| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3, signoff-5); with global-route parasitics -340.1 ps in the pass of grt-12; after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | signoff-5, grt-12, place-20, place-19, cts-10, grt-11 |
-| Hold at FF | -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3, signoff-5 on route-9); in the pass of cts-11 and grt-12, -9.1 ps at FF after the tree and 0.2 ps after the global route | signoff-5, cts-11, grt-12 |
+| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | on the RTL of `f4e48af`: -140.4 ps after placement (place-23), -230.5 ps after the tree (cts-13), -470.7 ps with global-route parasitics (grt-14), on the reduction pick loop; on the frozen RTL, extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3, signoff-5); with global-route parasitics -340.1 ps in the pass of grt-12; after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | place-23, cts-13, grt-14, signoff-5, grt-12, place-20, place-19, cts-10, grt-11 |
+| Hold at FF | on the RTL of `f4e48af` at global route 21.1 ps at SS and -11.9 ps at FF (grt-14); on the frozen RTL -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3, signoff-5 on route-9); in the pass of cts-11 and grt-12, -9.1 ps at FF after the tree and 0.2 ps after the global route | grt-14, signoff-5, cts-11, grt-12 |
 | AXI4-Lite at 530 MHz, synchronous with the core clock | clk_cfg paths met after placement (worst +165 ps) | place-6 |
 | Scan shift at 100 MHz | shift-mode SDC passes `signoff --early`; all 16 chains (26,681 scan flops) shift their patterns through in simulation of the routed netlist of route-9 (`scripts/check_scan_shift.tcl`) | early, route-9 |
 | Modes func and shift; full scan and clock gating | 26,025 flops swapped to SDFH in 16 chains (one on clk_cfg); ICG clock gates behind `clock_gate` | place-6 |
 | Uncertainty 30 ps setup, 8 ps hold | in the SDC; `signoff --early` sdc check passes | early on place-5 |
 | Port budgets 470 / 380 / 755 ps | in the SDC from the mean clock arrival; `signoff --early` passes | early on place-5 |
 | Outline 1.5:1 at 46% starting utilization | core 340.146 x 226.80 um (77,145 um2), die 342.306 x 228.96 um, fixed at RTL freeze from 18,795 um2 of cells and 16,685 um2 of macros | place-14 synthesis |
-| South edge and link edges | pin-order file read by the floorplan script | place-6 |
+| South edge and link edges | pin-order file read by the floorplan script; east and west link pins face the abutted neighbor's pins of the same name (`pins_face_across` in `scripts/check_floorplan.tcl`: 0 of 1,172 pins off) | place-6, place-23 |
 | M1-M7 signal, M8/M9 power, a third of M7 reserved | 1,783 of 5,349 M7 tracks reserved in 15 stripes; zero overflow in the global route of grt-11; 1 signal net with wires in a stripe after route-9's first routing pass (`scripts/check_targets.tcl`) | grt-11, route-9 |
 | SLVT at most 25% of cells | 12.9% of the routed cells (18,949 of 147,073, `scripts/check_targets.tcl`) | route-9 |
 | Static IR drop within 3% | on route-9 VDD 4.33% at the rail ends right of the south queue's data macro, VSS 3.41% at the north header macro, at 173.2 mW (not met); the grid of this revision on a copy of route-9: VDD 3.004%, VSS 2.58% (not met, not routed) | signoff-5, ir-3 |
 | Head flit pin to pin at most 6 cycles | 5 cycles (`head_latency_cycles`) | bench `latency` |
 | One flit per port per cycle | 99.4% (`port_throughput_pct`, goal 99) | bench `workload` |
 | n flows merged give one flit every n-1 cycles | 100% of one flit per four cycles at five FP32 flows (`reduce_throughput_pct`, goal 99); two flows and every input pair 100% | bench `reduce` |
-| About 50,000 cells | 119,155 cells at synthesis with `INT_LANES` = 4 (frozen RTL; see the specification, Size and RTL freeze) | place-14 synthesis |
-| Testbench coverage, lines and branches at least 90% | passes (signoff-5 on the RTL of `4fd3dee`) | signoff-5 |
+| About 50,000 cells | 119,796 cells at synthesis of `f4e48af` with `INT_LANES` = 4 (119,155 for the frozen RTL; see the specification, Size and RTL freeze) | place-23 synthesis |
+| Testbench coverage, lines and branches at least 90% | passes on the RTL of `f4e48af` (`make front`) | front |
 
 Bench runs, mutants, coverage and `signoff --early` are repeated by CI on every landing. CI caps
 the placement's setup repair at 300 iterations to hold its run time, so its placed timing
