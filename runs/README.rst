@@ -740,3 +740,13 @@ sign-off runs compare their figures with it.
      - not run
      - 40,300; +1,871 buffers, +1,265 hold cells
      - `port_faults.rst <port_faults.rst>`_
+   * - route-11
+     - ``f4e48af`` (grt-14 database), ``make route finish`` with ``ARLES_DR_ITERATIONS=0``, 14 threads
+     - detailed router's first pass, fillers, GDS
+     - -561.3 (flow's report, extracted)
+     - -1,538.3
+     - 8.1 ps SS, -17.4 ps FF
+     - not applicable
+     - 46,154 router markers
+     - not reported
+     - `port_faults.rst <port_faults.rst>`_

@@ -131,3 +131,19 @@ took 7,155 s, 45 s inside its 120-minute cap, so the cap is now 180 minutes
 the stage looked set to pass the cap, and the router went on to write the
 database. The database is the one that the stage writes, but this run did
 not end under ``make``'s own control.
+
+The detailed router's first pass on grt-14 (route-11, 14 threads,
+``ARLES_DR_ITERATIONS=0``) took 27 minutes at a peak of 47.8 GB and left
+46,154 markers in its report (route-9: 60,253). The router's own count is
+73,335, mostly M2 end-of-line keep-outs (15,135), M2 and M3 rechecks and
+shorts (3,872 on M2, 2,694 on M3)::
+
+    route-11  first pass in 27 minutes, 46,154 violations, peak 47.8 GB
+    final     ss: setup WNS -561.3 ps, TNS -1,538.3 ns, hold WNS   8.1 ps
+              ff: setup WNS   -1.2 ps,                   hold WNS -17.4 ps
+
+The worst path of the final database is the same pick-loop path
+(``track_valid[4]`` to ``track_ready[2]``). clk_core reaches its registers
+between 366.9 and 592.1 ps at SS in the flow's report, and the worst setup
+skew is 314.1 ps, from the register of ``u_ni.u_inject.ni_req_valid`` to
+the clock gate ``u_ni.u_inject.u_cg_flit``.

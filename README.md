@@ -10,7 +10,7 @@ ports to flits. The block is one flat level, `arles_rtr`, with 14 SRAM macros.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture is the routed database of run route-9 (cells and M1 to M4), drawn by
+The picture is the routed database of run route-11 (cells and M1 to M4), drawn by
 `make picture-final`.
 
 **Status: not signed off.** The RTL, the testbench, the protocol models, the
@@ -27,11 +27,13 @@ floorplan check holds.
 - The bench, coverage and mutants pass on the RTL of `f4e48af` (`make front`): port
   throughput 99.4%, head latency 5 cycles, reduction throughput 100%. One mutant
   survives and is listed in the specification's bench gaps.
-- The layout of `f4e48af` (place-23, cts-13, grt-14, ROUTE_STATUS) is the design's
-  current layout. At global route its setup slack is -470.7 ps at SS (TNS -1,111.8 ns),
+- The layout of `f4e48af` (place-23, cts-13, grt-14, route-11: the detailed router's first pass only) is
+  the design's current layout. At global route its setup slack is -470.7 ps at SS (TNS -1,111.8 ns),
   on the reduction pick loop, which the lookup mend lengthened by about 90 ps at
   placement (place-22 on the frozen RTL: -54.0 ps; place-23: -140.4 ps). Hold is 21.1 ps
-  at SS and -11.9 ps at FF, and the global route left 26 edges of overflow.
+  at SS and -11.9 ps at FF, and the global route left 26 edges of overflow. The routed
+  and extracted database reads -561.3 ps at SS (TNS -1,538.3 ns) and -17.4 ps of hold at
+  FF in the flow's report, with 46,154 router markers after the first pass.
   SIGNOFF_STATUS
 - Route-9 (the frozen RTL of `4fd3dee`, the grid of `ad2f687`, the detailed router's first
   pass only; `runs/signoff_pass.rst`) is the routed database with the most sign-off
