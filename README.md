@@ -68,8 +68,8 @@ figures name their run. The figures of place-23 to route-11 come from a clean bu
 | Port budgets 470 / 380 / 755 ps | in the SDC from the mean clock arrival; `signoff --early` passes | early on place-5 |
 | Outline 1.5:1 at 46% starting utilization | core 340.146 x 226.80 um (77,145 um2), die 342.306 x 228.96 um, fixed at RTL freeze from 18,795 um2 of cells and 16,685 um2 of macros | place-14 synthesis |
 | South edge and link edges | pin-order file read by the floorplan script; east and west link pins face the abutted neighbor's pins of the same name (`pins_face_across` in `scripts/check_floorplan.tcl`: 0 of 1,172 pins off) | place-6, place-23 |
-| M1-M7 signal, M8/M9 power, a third of M7 reserved | 1,783 of 5,349 M7 tracks reserved in 15 stripes; zero overflow in the global route of grt-11; 1 signal net with wires in a stripe after route-9's first routing pass (`scripts/check_targets.tcl`) | grt-11, route-9 |
-| SLVT at most 25% of cells | 12.9% of the routed cells (18,949 of 147,073, `scripts/check_targets.tcl`) | route-9 |
+| M1-M7 signal, M8/M9 power, a third of M7 reserved | 1,783 of 5,349 M7 tracks reserved in 15 stripes; 26 edges of overflow in the global route of grt-14 (zero in grt-11); 5 signal nets with wires in a stripe after route-11's first routing pass, 1 after route-9's (`scripts/check_targets.tcl`) | grt-14, route-11, grt-11, route-9 |
+| SLVT at most 25% of cells | 13.2% of the routed cells (20,035 of 151,334, `scripts/check_targets.tcl`) | route-11 |
 | Static IR drop within 3% | on route-9 VDD 4.33% at the rail ends right of the south queue's data macro, VSS 3.41% at the north header macro, at 173.2 mW (not met); the grid of this revision on a copy of route-9: VDD 3.004%, VSS 2.58% (not met, not routed) | signoff-5, ir-3 |
 | Head flit pin to pin at most 6 cycles | 5 cycles (`head_latency_cycles`) | bench `latency` |
 | One flit per port per cycle | 99.4% (`port_throughput_pct`, goal 99) | bench `workload` |
