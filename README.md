@@ -34,7 +34,13 @@ floorplan check holds.
   at SS and -11.9 ps at FF, and the global route left 26 edges of overflow. The routed
   and extracted database reads -561.3 ps at SS (TNS -1,538.3 ns) and -17.4 ps of hold at
   FF in the flow's report, with 46,154 router markers after the first pass.
-  SIGNOFF_STATUS
+  Split sign-off runs on route-11 (signoff-6, with `--record`): function (bench, coverage,
+  mutants, the gate-level bench, goals), logic (size, structure, equivalence, RTL match,
+  crossings), placement, macros, grid, power (178.4 mW), corners and parasitics pass.
+  Slack fails (-561.3 ps at SS on 8,206 endpoints, -192.4 ps at TT, -1.2 ps at FF on 2,
+  output setup -228.9 ps on the west link outputs, hold -19.1 ps at FF on 226 endpoints),
+  as do electrical (slew at 2,098 pins at SS), IR (VSS 4.02%) and LVS (3,301 shorts).
+  DECKS_ROUTING
 - Route-9 (the frozen RTL of `4fd3dee`, the grid of `ad2f687`, the detailed router's first
   pass only; `runs/signoff_pass.rst`) is the routed database with the most sign-off
   checks reported: every check but four ran in seven split runs (signoff-5,
@@ -46,7 +52,9 @@ floorplan check holds.
   mode after the other, in the whole run signoff-4, stopped after 175 minutes.
 - The grid of this revision feeds every macro's rail ends from the nearest slot on the
   rows and gives every macro at least four straps of each net. Rebuilt alone on a copy
-  of route-9 (probe ir-3) it read 3.004% on VDD and 2.58% on VSS. IR_STATUS
+  of route-9 (probe ir-3) it read 3.004% on VDD and 2.58% on VSS. Placed and routed in
+  route-11 it reads 3.0% on VDD (21.0 mV, within the limit) and 4.02% on VSS, at a clock
+  buffer just above the south queue's first data macro, at 178.4 mW (signoff-6).
 - The four-state check passes on the placed and routed netlists of `4fd3dee`, and the
   scan shift check on the routed one; neither has run on the layout of `f4e48af`.
 
@@ -59,8 +67,8 @@ figures name their run. The figures of place-23 to route-11 come from a clean bu
 
 | Target (Arles-RTR requirements) | Measured | Run |
 |---|---|---|
-| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | on the RTL of `f4e48af`: -140.4 ps after placement (place-23), -230.5 ps after the tree (cts-13), -470.7 ps with global-route parasitics (grt-14), on the reduction pick loop; on the frozen RTL, extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3, signoff-5); with global-route parasitics -340.1 ps in the pass of grt-12; after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | place-23, cts-13, grt-14, signoff-5, grt-12, place-20, place-19, cts-10, grt-11 |
-| Hold at FF | on the RTL of `f4e48af` at global route 21.1 ps at SS and -11.9 ps at FF (grt-14); on the frozen RTL -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3, signoff-5 on route-9); in the pass of cts-11 and grt-12, -9.1 ps at FF after the tree and 0.2 ps after the global route | grt-14, signoff-5, cts-11, grt-12 |
+| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | on the RTL of `f4e48af`, extracted on route-11 (first routing pass): -561.3 ps, TNS -1,535 ns, 8,206 of 56,517 endpoints, -192.4 ps at TT, output setup -228.9 ps (signoff-6); -140.4 ps after placement (place-23), -230.5 ps after the tree (cts-13), -470.7 ps with global-route parasitics (grt-14), on the reduction pick loop; on the frozen RTL, extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3, signoff-5); with global-route parasitics -340.1 ps in the pass of grt-12; after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | signoff-6, place-23, cts-13, grt-14, signoff-5, grt-12, place-20, place-19, cts-10, grt-11 |
+| Hold at FF | on the RTL of `f4e48af`, extracted on route-11: -19.1 ps at FF on 226 endpoints, -21.1 ps at SS on 23 (signoff-6); at global route 21.1 ps at SS and -11.9 ps at FF (grt-14); on the frozen RTL -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3, signoff-5 on route-9); in the pass of cts-11 and grt-12, -9.1 ps at FF after the tree and 0.2 ps after the global route | signoff-6, grt-14, signoff-5, cts-11, grt-12 |
 | AXI4-Lite at 530 MHz, synchronous with the core clock | clk_cfg paths met after placement (worst +165 ps) | place-6 |
 | Scan shift at 100 MHz | shift-mode SDC passes `signoff --early`; all 16 chains (26,681 scan flops) shift their patterns through in simulation of the routed netlist of route-9 (`scripts/check_scan_shift.tcl`) | early, route-9 |
 | Modes func and shift; full scan and clock gating | 26,025 flops swapped to SDFH in 16 chains (one on clk_cfg); ICG clock gates behind `clock_gate` | place-6 |
@@ -70,7 +78,7 @@ figures name their run. The figures of place-23 to route-11 come from a clean bu
 | South edge and link edges | pin-order file read by the floorplan script; east and west link pins face the abutted neighbor's pins of the same name (`pins_face_across` in `scripts/check_floorplan.tcl`: 0 of 1,172 pins off) | place-6, place-23 |
 | M1-M7 signal, M8/M9 power, a third of M7 reserved | 1,783 of 5,349 M7 tracks reserved in 15 stripes; 26 edges of overflow in the global route of grt-14 (zero in grt-11); 5 signal nets with wires in a stripe after route-11's first routing pass, 1 after route-9's (`scripts/check_targets.tcl`) | grt-14, route-11, grt-11, route-9 |
 | SLVT at most 25% of cells | 13.2% of the routed cells (20,035 of 151,334, `scripts/check_targets.tcl`) | route-11 |
-| Static IR drop within 3% | on route-9 VDD 4.33% at the rail ends right of the south queue's data macro, VSS 3.41% at the north header macro, at 173.2 mW (not met); the grid of this revision on a copy of route-9: VDD 3.004%, VSS 2.58% (not met, not routed) | signoff-5, ir-3 |
+| Static IR drop within 3% | on route-11 VDD 3.0% (21.0 mV) and VSS 4.02% at a clock buffer above the south queue's first data macro, at 178.4 mW (not met); on route-9 VDD 4.33% at the rail ends right of the south queue's data macro, VSS 3.41% at the north header macro, at 173.2 mW (not met); the grid of this revision on a copy of route-9: VDD 3.004%, VSS 2.58% (not met, not routed) | signoff-6, signoff-5, ir-3 |
 | Head flit pin to pin at most 6 cycles | 5 cycles (`head_latency_cycles`) | bench `latency` |
 | One flit per port per cycle | 99.4% (`port_throughput_pct`, goal 99) | bench `workload` |
 | n flows merged give one flit every n-1 cycles | 100% of one flit per four cycles at five FP32 flows (`reduce_throughput_pct`, goal 99); two flows and every input pair 100% | bench `reduce` |
