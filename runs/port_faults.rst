@@ -147,3 +147,50 @@ The worst path of the final database is the same pick-loop path
 between 366.9 and 592.1 ps at SS in the flow's report, and the worst setup
 skew is 314.1 ps, from the register of ``u_ni.u_inject.ni_req_valid`` to
 the clock gate ``u_ni.u_inject.u_cg_flit``.
+
+Sign-off of route-11 (signoff-6)
+--------------------------------
+
+Six split runs with ``--record``, each with its own output folder, read
+route-11's database as signoff-5 read route-9's. They updated
+``runs/signoff.csv`` (setup -0.561 ns, hold -0.021 ns, power 178.4 mW,
+119,782 synthesized cells). Clocks, sdc, constrained and exceptions were
+not run, for the reason given in `whole_run.rst <whole_run.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-11 (signoff-6)
+     - route-9 (signoff-5)
+   * - function, logic, placement, macros, grid, power, corners,
+       parasitics
+     - pass (power 178.4 mW)
+     - pass (power 173.2 mW)
+   * - setup at SS
+     - -561.3 ps, 8,206 endpoints, TNS -1,535 ns
+     - -456.1 ps, 7,745 endpoints, TNS -824.9 ns
+   * - setup at TT and FF
+     - -192.4 ps (1,323); -1.2 ps at FF (2)
+     - -87.5 ps (32); met at FF
+   * - output setup at SS
+     - -228.9 ps, ``u_out_w.out_data[241]`` to ``link_w_out_data[241]``
+     - -113.8 ps, ``u_out_s.out_data[140]``
+   * - hold at SS and FF
+     - -21.1 ps (23), -19.1 ps (226)
+     - -8.9 ps (1), -16.1 ps (104)
+   * - slew over 320 ps at SS
+     - 2,098 pins
+     - 4,448 pins
+   * - static IR drop
+     - VDD 3.0%, VSS 4.02%
+     - VDD 4.33%, VSS 3.41%
+   * - LVS shorts
+     - 3,301
+     - 2,909
+
+The grid of ``44652a0`` brings VDD to the limit; the worst VSS point is a
+clock buffer at (222.9, 85.3), just above ``u_in_s.u_data_bank0``. The west
+link outputs now lie on the south part of the west edge, below the macro
+stack, and their output registers miss the port budget by up to 228.9 ps.
+The slew repair at global route halved the slew violators.
