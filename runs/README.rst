@@ -9,7 +9,8 @@ router's total overflow on M2 to M7. Area is the standard-cell area after
 placement, macros excluded.
 
 ``signoff.csv`` is written by ``signoff run --record`` (the split runs of
-signoff-5, `whole_run.rst <whole_run.rst>`_) and is not edited by hand. Later
+signoff-5, `whole_run.rst <whole_run.rst>`_, then those of signoff-6,
+`port_faults.rst <port_faults.rst>`_) and is not edited by hand. Later
 sign-off runs compare their figures with it.
 
 .. list-table::
