@@ -40,7 +40,9 @@ floorplan check holds.
   Slack fails (-561.3 ps at SS on 8,206 endpoints, -192.4 ps at TT, -1.2 ps at FF on 2,
   output setup -228.9 ps on the west link outputs, hold -19.1 ps at FF on 226 endpoints),
   as do electrical (slew at 2,098 pins at SS), IR (VSS 4.02%), DRC (28 of 31 items, on
-  the router's first pass) and LVS (3,301 shorts). ROUTING_STATUS
+  the router's first pass) and LVS (3,301 shorts).
+  Routing fails 43 of 47 items, as on route-9. Clocks, sdc, constrained and exceptions
+  were not run.
 - Route-9 (the frozen RTL of `4fd3dee`, the grid of `ad2f687`, the detailed router's first
   pass only; `runs/signoff_pass.rst`) is the routed database with the most sign-off
   checks reported: every check but four ran in seven split runs (signoff-5,
