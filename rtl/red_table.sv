@@ -570,6 +570,25 @@ module red_table
     end
   end
 
+  // link fields of each tracker's entry
+  // The pick grants a partial operation late in the cycle, so the entry's link, link flag
+  // and bank are read through every tracker's own pointer ahead of it, and the grant only
+  // selects among five of them.
+  logic [4:0][5:0] pointer_link;
+  logic [4:0]      pointer_link_valid;
+  logic [4:0]      pointer_bank;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      pointer_link[i] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        pointer_link[i] = pointer_link[i] | (entry_link[e] & {6{pointer_onehot[i][e]}});
+      end
+      pointer_link_valid[i] = |(entry_link_valid & pointer_onehot[i]);
+      pointer_bank[i] = |(entry_bank & pointer_onehot[i]);
+    end
+  end
+
   // fields of the key input
   logic [HDR_W-1:0] key_header;
   logic             key_head;
@@ -611,6 +630,9 @@ module red_table
       end
       if (partial_grant[i]) begin
         key_pointer = key_pointer | track_pointer[i];
+        key_link = key_link | pointer_link[i];
+        key_link_valid = key_link_valid | pointer_link_valid[i];
+        key_bank = key_bank | pointer_bank[i];
       end
     end
     // entry of the partial operation, chosen ahead of the rest of the pick
@@ -618,11 +640,6 @@ module red_table
       partial_onehot[e] = 1'b0;
       for (int i = 0; i < 5; i++) begin
         partial_onehot[e] = partial_onehot[e] | (partial_grant[i] & pointer_onehot[i][e]);
-      end
-      if (partial_onehot[e]) begin
-        key_link = key_link | entry_link[e];
-        key_link_valid = key_link_valid | entry_link_valid[e];
-        key_bank = key_bank | entry_bank[e];
       end
     end
   end
@@ -1020,20 +1037,24 @@ module red_table
 
   // entries idle in the next cycle, before this cycle's operation
   logic [ENTRIES-1:0] entry_idle;
-  logic [ENTRIES-1:0] next_onehot;
   logic               link_ready;
   logic               lookup_ready;
+  logic [4:0]         link_idle;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_idle[e] = ~entry_busy[e] | (write_valid & (write_entry == 6'(e)));
-      next_onehot[e] = key_link == 6'(e);
+    end
+    for (int i = 0; i < 5; i++) begin
+      link_idle[i] = entry_idle[pointer_link[i]];
     end
   end
 
   // check a new pointer's entry as it is loaded
   // The entry after a merged one is never the target of that cycle's only operation.
-  assign link_ready = |(next_onehot & entry_idle);
+  // Each tracker's next entry is checked ahead of the pick. Without a partial operation
+  // the key link is entry 0, and its idle flag is taken.
+  assign link_ready = choose_partial ? |(partial_grant & link_idle) : entry_idle[0];
   assign lookup_ready = |(lookup_hit & entry_idle & ~partial_onehot);
 
   // trackers
