@@ -35,6 +35,133 @@ foreach inst [$block getInsts] {
 puts "Swapped $swapped flops for SDFH"
 global_connect
 
+# Place each link register beside its pin, and hold it there through global placement
+# Left to the placer, the output registers sat beside the crossbar, 140 to 300 um from their pins, and
+# every link missed its output budget (route-11). A register takes the free row slot nearest its pin,
+# found among the rows that the macros and their halos leave and clear of the tap cells.
+set slot_rows [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set site_width [[$row getSite] getWidth]
+  dict lappend slot_rows $y [list $x [expr {$x + [$row getSiteCount] * $site_width}] [$row getOrient] $site_width]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict for {y segments} $slot_rows {
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# Nearest free position to target in one row for a cell of the given width, or {} if none
+proc free_slot {y target width} {
+  global slot_rows taken
+  set best {}
+  set used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+  foreach segment [dict get $slot_rows $y] {
+    lassign $segment x1 x2 orient pitch
+    set gaps [list [list $x1 $x2]]
+    foreach span [lsort -integer -index 0 $used] {
+      lassign [lindex $gaps end] g1 g2
+      lassign $span u1 u2
+      if {$u2 <= $g1 || $u1 >= $g2} continue
+      set gaps [lreplace $gaps end end]
+      if {$u1 > $g1} { lappend gaps [list $g1 $u1] }
+      if {$u2 < $g2} { lappend gaps [list $u2 $g2] }
+    }
+    foreach gap $gaps {
+      lassign $gap g1 g2
+      set left [expr {$x1 + (($g1 - $x1 + $pitch - 1) / $pitch) * $pitch}]
+      set right [expr {$x1 + (($g2 - $width - $x1) / $pitch) * $pitch}]
+      if {$right < $left} continue
+      set x [expr {$x1 + (($target - $x1) / $pitch) * $pitch}]
+      set x [expr {min(max($x, $left), $right)}]
+      if {$best eq {} || abs($x - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $x $orient]
+      }
+    }
+  }
+  return $best
+}
+
+# Register of a link pin: the flop that drives an output port or is the only load of an input port,
+# alone or through one inverter or buffer
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set iterm [$net getFirstOutput]
+      if {$iterm eq "NULL"} { return {} }
+    } else {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} { return {} }
+      set iterm [lindex $loads 0]
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return [expr {[$bterm getIoType] eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D" ? $inst : {}}]
+    }
+    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} { return {} }
+    set net [expr {[$bterm getIoType] eq "OUTPUT" ? [[lindex $inputs 0] getNet] : [[lindex $outputs 0] getNet]}]
+  }
+  return {}
+}
+
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set beside [expr {round($port_register_rows_beside * $dbu)}]
+set depth [expr {round($port_register_rows_depth * $dbu)}]
+set port_registers {}
+foreach side {north east south west} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {![string match "link_[string index $side 0]_*" [$bterm getName]]} continue
+    set inst [port_register $bterm]
+    if {$inst eq {}} continue
+    set box [$bterm getBBox]
+    lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+  set pins [lsort -integer -index [expr {$side in {north south} ? 0 : 1}] $pins]
+  set distance 0
+  foreach entry $pins {
+    lassign $entry pin_x pin_y inst
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    dict for {y segments} $slot_rows {
+      switch $side {
+        north { set near [expr {[$core yMax] - $y - $row_height <= $depth}] }
+        south { set near [expr {$y - [$core yMin] <= $depth}] }
+        default { set near [expr {abs($y - $pin_y) <= $beside}] }
+      }
+      if {!$near} continue
+      set target [expr {$side eq "east" ? [$core xMax] : ($side eq "west" ? [$core xMin] : $pin_x)}]
+      set slot [free_slot $y $target $width]
+      if {$slot eq {}} continue
+      set cost [expr {abs([lindex $slot 0] - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost [lindex $slot 0] $y [lindex $slot 1]]
+      }
+    }
+    if {$best eq {}} {
+      error "No free row slot beside the pin of [$inst getName]"
+    }
+    lassign $best cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    lappend port_registers $inst
+    set distance [expr {max($distance, $cost)}]
+  }
+  puts [format "Placed %d %s link registers, at most %.1f um from their pins" \
+    [llength $pins] $side [expr {$distance / double($dbu)}]]
+}
+
 # Routing layers, also for the placer's congestion estimate
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -46,6 +173,9 @@ if {$place_timing_driven} {
   set timing_args {-timing_driven -timing_driven_net_reweight_overflow 30 -keep_resize_below_overflow 0}
 }
 global_placement -routability_driven -density $place_density {*}$timing_args
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Clock domain of a flop: follow its clock pin back through clock gates to a clock port
 proc clock_port {inst} {

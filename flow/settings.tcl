@@ -90,6 +90,10 @@ set stack_cut_pitch 0.114
 set place_density 0.62
 set place_timing_driven 1
 set place_max_displacement {60 60}
+# Link output registers are placed before the placer within these distances of their pins (um):
+# rows either side of the pin on the east and west edges, and rows in from the north and south edges.
+set port_register_rows_beside 3.0
+set port_register_rows_depth 8.0
 set congestion_estimate 1
 set congestion_iterations 5
 # CI caps the placement's repair through ARLES_PLACE_REPAIR_ITERATIONS to hold its run time.
