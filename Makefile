@@ -74,7 +74,7 @@ $(STAMPS)/pdn: flow/pdn.tcl flow/channels.tcl $(SETUP) $(BUILD)/2_floorplan.odb 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn
 	$(OPENROAD) -log $(LOGS)/3_pdn.log flow/pdn.tcl
 
-$(STAMPS)/place: flow/place.tcl $(SETUP) $(BUILD)/3_pdn.odb FORCE
+$(STAMPS)/place: flow/place.tcl flow/port_register.tcl $(SETUP) $(BUILD)/3_pdn.odb FORCE
 	@mkdir -p $(STAMPS)
 	@{ md5sum $(filter-out FORCE,$^); echo "repair iterations: $(ARLES_PLACE_REPAIR_ITERATIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: place"; fi

@@ -87,30 +87,7 @@ proc free_slot {y target width} {
   return $best
 }
 
-# Register of a link pin: the flop that drives an output port or is the only load of an input port,
-# alone or through one inverter or buffer
-proc port_register {bterm} {
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 2} {incr depth} {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      set iterm [$net getFirstOutput]
-      if {$iterm eq "NULL"} { return {} }
-    } else {
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] != 1} { return {} }
-      set iterm [lindex $loads 0]
-    }
-    set inst [$iterm getInst]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      return [expr {[$bterm getIoType] eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D" ? $inst : {}}]
-    }
-    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-    set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
-    if {[llength $inputs] != 1 || [llength $outputs] != 1} { return {} }
-    set net [expr {[$bterm getIoType] eq "OUTPUT" ? [[lindex $inputs 0] getNet] : [[lindex $outputs 0] getNet]}]
-  }
-  return {}
-}
+source flow/port_register.tcl
 
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -121,7 +98,7 @@ foreach side {north east south west} {
   set pins {}
   foreach bterm [$block getBTerms] {
     if {![string match "link_[string index $side 0]_*" [$bterm getName]]} continue
-    set inst [port_register $bterm]
+    set inst [port_register $bterm 1]
     if {$inst eq {}} continue
     set box [$bterm getBBox]
     lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]

@@ -225,36 +225,14 @@ verdict pins_face_across [expr {$pairs > 0 && ![llength $unfaced]}] \
   "[llength $unfaced] of $pairs east and west link pins not level with the opposite in or out pin [lrange $unfaced 0 4]"
 # Link registers: each within 30 um of its pin (integration notes, Pins). An output register drives
 # its pin, and an input register is the only load of its pin, through buffers and inverters only.
-proc port_register {bterm} {
-  set net [$bterm getNet]
-  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-  for {set depth 0} {$depth < 6} {incr depth} {
-    if {$output} {
-      set iterm [$net getFirstOutput]
-      if {$iterm eq "NULL"} { return {} }
-    } else {
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] != 1} { return {} }
-      set iterm [lindex $loads 0]
-    }
-    set inst [$iterm getInst]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      return [expr {$output || [[$iterm getMTerm] getName] eq "D" ? $inst : {}}]
-    }
-    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-    set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
-    if {[llength $inputs] != 1 || [llength $outputs] != 1} { return {} }
-    set net [expr {$output ? [[lindex $inputs 0] getNet] : [[lindex $outputs 0] getNet]}]
-  }
-  return {}
-}
+source flow/port_register.tcl
 set far {}
 set registers 0
 set unregistered 0
 set farthest 0.0
 foreach bterm [$block getBTerms] {
   if {![string match link_?_* [$bterm getName]]} continue
-  set inst [port_register $bterm]
+  set inst [port_register $bterm 5]
   if {$inst eq {}} {
     if {[$bterm getIoType] eq "OUTPUT"} {
       lappend far "[$bterm getName]:no_register"
