@@ -129,9 +129,13 @@ north edge from 37.6 to 304.8 um. The tile level joins each tile's north
 link to its north neighbor's south link by routing over that neighbor's
 cluster.
 
-Every link output comes straight from a register within about 30 um of its
-pin, and every link input goes straight into such a register. The link
-budget is 470 ps on each side of a pin. The cluster ports have 380 ps and the
+Every link output comes straight from a register within 30 um of its pin,
+and so does every link input except ``valid``, ``vc`` and the two credit
+bits. Those four feed the input queue's clock gate, two copies of the VC
+register, or a credit register behind its reset gate, and are placed with
+the rest of the logic. The floorplan check (item ``link_registers``) holds
+the registers to 30 um on the placed database. The link budget is 470 ps on
+each side of a pin. The cluster ports have 380 ps and the
 AXI4-Lite port 755 ps outside the block.
 
 Power

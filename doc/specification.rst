@@ -447,6 +447,12 @@ pins by routing over that neighbor's cluster, because the south edge faces
 the block's own cluster. The order is kept in a pin-order file that the
 floorplan script reads and that is handed off.
 
+Each link output register, and each link input register that is the only
+load of its pin, is placed in the free row slot nearest its pin before
+global placement and held there until global placement ends. The valid,
+``vc`` and credit inputs feed more than one cell or pass a gate first, and
+are placed with the rest of the logic.
+
 M1 to M7 carry signals and M8 and M9 carry power. One third of the M7 tracks
 is reserved, as vertical stripes of routing blockage, for tile buses that
 cross the block. No wire or via of the block enters a reserved stripe. The
@@ -630,6 +636,16 @@ Changes after freeze:
        alternated VC0 and VC1 lost every lookup while two other inputs
        streamed reductions, and a complete result in a high entry waited
        behind the stream's results.
+   * - ``4b19a24``
+     - The link, link flag and bank of each tracker's entry, and the idle
+       flag of the linked entry, are read through each tracker's own
+       pointer, and the partial grant selects among the five. The registers
+       and their next-state functions are unchanged (proved equivalent to
+       the table of ``f4e48af``).
+     - Placement report of ``f4e48af``: the worst path of place-23
+       (-140.4 ps) and its five worst endpoints ran from the partial grant
+       through the 64-entry read of the granted entry's link to
+       ``track_ready``.
 
 Throughput
 ----------

@@ -1,0 +1,188 @@
+Timing lost to the port-fault mends
+===================================
+
+Two of the port-fault mends (`port_faults.rst <port_faults.rst>`_) cost
+timing that the block had before them: the reduction pick loop after the
+lookup mend, and the link outputs after the new east and west pin order.
+This record keeps the traces, the two changes that followed and the runs
+that compare them, each beside a run without it on the same flow and pins.
+
+The pick loop
+-------------
+
+place-23 (RTL of ``f4e48af``) ended at -140.4 ps at SS, against -54.0 ps
+for the frozen RTL in the probe place-22. Its five worst endpoints were the
+trackers' ``track_ready`` flags. The path was traced cell by cell on the
+placed database, with the registers that feed each cell listed, to find the
+RTL terms::
+
+    time   cell          registers that first enter the cone
+     101   BUFx5         u_red.u_table.track_valid[1]
+     248   OAI21         track_found, track_ready, link_offered, pick_mask,
+                         op_hold, u_local.pick_off_valid     (partial grant)
+     379   BUFx2 x2      fanout 100: the grant's broadcast
+     476   AOI211        track_pointer              (one-hot select, 64 entries)
+     593   BUFx3
+     761   OR3           entry_link (64 x 6 bits)   (read of the link)
+     855   AO32          entry_busy, write pipeline (idle flag)
+    1005   NOR2          link_ready
+    1031   OAI22         lookup_valid, lookup_input, entry_received,
+                         entry_open_to, head_same   (last select)
+           track_ready[2] slack -140.4
+
+The path is the check of the partial operation's next entry. The pick grants
+a tracker, the grant selects that tracker's pointer among 64 entries, the
+entry's link is read out of the table, and the linked entry's idle flag goes
+into ``track_ready``. ``track_found`` (-81.3 ps) and ``track_pointer`` read
+the same link. The lookup mend reads ``track_valid`` only in registers'
+next states and in the last select of ``track_ready``, which the trace
+reaches at 1,005 ps; none of its terms lies on the path before that.
+
+The three synthesized netlists were timed without wires, to separate
+synthesis from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints (no-wire slack at SS)
+     - frozen RTL (``8980c11``)
+     - lookup mend (``f4e48af``)
+     - ``4b19a24``
+   * - ``track_ready``
+     - 185.7 ps
+     - 129.6 ps
+     - 196.0 ps
+   * - ``track_found``
+     - 190.3 ps
+     - 140.0 ps
+     - 193.3 ps
+   * - ``entry_header``
+     - 203.3 ps
+     - 149.6 ps
+     - 198.4 ps
+   * - ``track_pointer``
+     - 188.3 ps
+     - 123.3 ps
+     - 180.8 ps
+   * - synthesized cells
+     - 119,329
+     - 119,796
+     - 121,147
+
+The loss is in the synthesized netlist already: synthesis maps the whole
+flat design at once, and with the mend's added logic the pick loop came out
+about 55 ps slower, on paths that the mend does not touch. So the change
+removes work from the loop instead of moving a term. ``4b19a24`` reads the
+link, link flag and bank of every tracker's entry, and the idle flag of the
+linked entry, through each tracker's own pointer ahead of the pick, as the
+table already did for the received inputs, and the grant only selects among
+five results. It costs 1,351 cells.
+
+The registers and their next-state functions are unchanged. The old and new
+``red_table`` modules were read into Yosys and matched register for register
+(``equiv_make``, ``equiv_simple``, ``equiv_induct``): all 6,839
+equivalences were proven in 444 s. A variant that drops the case without a
+partial operation (key link entry 0) fails on ``link_ready``, so the check
+tells the two apart. ``make front`` on ``4b19a24`` passes with the same
+figures as on ``f4e48af`` (port throughput 99.4%, head latency 5 cycles,
+reduction throughput 100%) and the same single surviving mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Setup at SS
+     - TNS
+     - Worst endpoint
+   * - place-22 (probe)
+     - ``8980c11`` (frozen)
+     - -54.0 ps
+     - -30.4 ns
+     - not kept (``track_ready[2]`` at -42.2 ps)
+   * - place-23
+     - ``f4e48af``
+     - -140.4 ps
+     - -120.5 ns
+     - ``u_red.u_table.track_ready[2]``
+   * - place-24
+     - ``4b19a24``
+     - -49.4 ps
+     - -39.1 ns
+     - ``u_red.u_table.track_ready[4]``
+
+All three ran ``make place`` with 8 threads on the flow and pin order of
+``b8f2f22``. On place-24 the pick loop is back at the frozen RTL's slack,
+5 ps better in WNS and 8.7 ns worse in TNS. Its ``track_ready`` path now
+runs from the partial grant through a five-way select.
+
+The link registers
+------------------
+
+signoff-6 on route-11 read output setup at SS of -228.9 ps on
+``link_w_out``, and the other links missed too, though less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Output setup at SS (signoff-6)
+     - Output registers from their pins on place-23 (median, farthest)
+   * - west
+     - -228.9 ps
+     - 156 um, 214 um
+   * - north
+     - -158.5 ps
+     - 182 um, 215 um
+   * - south
+     - -119.2 ps
+     - 138 um, 222 um
+   * - east
+     - -39.3 ps
+     - 203 um, 299 um
+
+Nothing held the output registers at their pins. The placer put them beside
+the crossbar, where their data comes from, and each drove 140 to 300 um of
+wire to its pin. After the pin order of ``b8f2f22`` the west outputs lie on
+the south part of the west edge, below the stack, the farthest of all from
+the crossbar, and they missed the most. The clock at the worst register was
+35 ps later than the budget's reference register, so most of the 229 ps was
+the wire. The link input ``link_w_in_valid`` also missed by 34.0 ps, into
+the west queue's clock gate.
+
+``7505c85`` places every link output register, and every input register
+that is the only load of its pin, in the free row slot nearest its pin
+before global placement, and holds it there until global placement ends.
+The floorplan check has a new item, ``link_registers``, that fails when a
+link register is more than 30 um from its pin. It fails on place-23 (1,823
+of 2,328 registers) and on ``tests/cases/floorplan_register_away.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Setup at SS
+     - TNS
+     - Link outputs at SS (ideal clocks)
+     - Farthest link register
+   * - place-24
+     - ``b8f2f22`` (registers placed freely)
+     - -49.4 ps
+     - -39.1 ns
+     - -3.7 ps (east) to 33.1 ps
+     - 301.4 um
+   * - place-25
+     - ``7505c85`` (inputs and outputs beside their pins)
+     - -92.4 ps
+     - -64.3 ns
+     - 207.6 ps (south) to 260.6 ps
+     - 14.2 um
+
+Both runs have the RTL of ``4b19a24``, with 8 and 7 threads. The outputs
+gain more than 200 ps. The input registers at their pins cost the west
+input's route compute: place-25's worst path starts at
+``u_in_w.link_side``, now on the west edge above the stack, passes about
+200 ps of wire to the route compute and the offer logic beside the stack,
+and ends at ``u_in_w.off_reduce`` and ``u_red.u_table.link_offered[3]``
+(-92.4 ps).
