@@ -148,8 +148,8 @@ test-check-floorplan: $(BUILD)/4_place.odb
 	@echo "check_floorplan must reject the output register of tests/cases/floorplan_register_away.tcl"
 	@if CASE=tests/cases/floorplan_register_away.tcl $(OPENROAD) -log $(LOGS)/test_floorplan_register.log \
 	    scripts/check_floorplan.tcl; then echo "FAIL: the moved register passed"; exit 1; fi
-	@grep -q "^FAIL link_registers:.*link_w_out_data\[241\]" $(LOGS)/test_floorplan_register.log || \
-	  { echo "FAIL: link_registers did not report link_w_out_data[241]"; exit 1; }
+	@grep -q "^FAIL link_output_registers:.*link_w_out_data\[241\]" $(LOGS)/test_floorplan_register.log || \
+	  { echo "FAIL: link_output_registers did not report link_w_out_data[241]"; exit 1; }
 	@echo "PASS: the moved register was rejected"
 
 clean:

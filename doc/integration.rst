@@ -130,11 +130,10 @@ link to its north neighbor's south link by routing over that neighbor's
 cluster.
 
 Every link output comes straight from a register within 30 um of its pin,
-and so does every link input except ``valid``, ``vc`` and the two credit
-bits. Those four feed the input queue's clock gate, two copies of the VC
-register, or a credit register behind its reset gate, and are placed with
-the rest of the logic. The floorplan check (item ``link_registers``) holds
-the registers to 30 um on the placed database. The link budget is 470 ps on
+and the floorplan check (item ``link_output_registers``) holds that on the
+placed database. Every link input goes into a register or, for ``valid``,
+``vc`` and the credit bits, through one gate into registers, but these are
+placed with the logic that they feed and may lie farther from the pin. The link budget is 470 ps on
 each side of a pin. The cluster ports have 380 ps and the
 AXI4-Lite port 755 ps outside the block.
 

@@ -447,11 +447,10 @@ pins by routing over that neighbor's cluster, because the south edge faces
 the block's own cluster. The order is kept in a pin-order file that the
 floorplan script reads and that is handed off.
 
-Each link output register, and each link input register that is the only
-load of its pin, is placed in the free row slot nearest its pin before
-global placement and held there until global placement ends. The valid,
-``vc`` and credit inputs feed more than one cell or pass a gate first, and
-are placed with the rest of the logic.
+Each link output register is placed in the free row slot nearest its pin
+before global placement and held there until global placement ends. The
+link input registers are placed with the logic that they feed, because
+held at the pins they lengthen the input's route compute.
 
 M1 to M7 carry signals and M8 and M9 carry power. One third of the M7 tracks
 is reserved, as vertical stripes of routing blockage, for tile buses that

@@ -35,10 +35,12 @@ foreach inst [$block getInsts] {
 puts "Swapped $swapped flops for SDFH"
 global_connect
 
-# Place each link register beside its pin, and hold it there through global placement
+# Place each link output register beside its pin, and hold it there through global placement
 # Left to the placer, the output registers sat beside the crossbar, 140 to 300 um from their pins, and
 # every link missed its output budget (route-11). A register takes the free row slot nearest its pin,
-# found among the rows that the macros and their halos leave and clear of the tap cells.
+# found among the rows that the macros and their halos leave and clear of the tap cells. The input
+# registers stay with the placer: held at the pins too, they cost the west input's route compute
+# 46 ps (place-25 against place-26).
 set slot_rows [dict create]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
@@ -97,7 +99,7 @@ set port_registers {}
 foreach side {north east south west} {
   set pins {}
   foreach bterm [$block getBTerms] {
-    if {![string match "link_[string index $side 0]_*" [$bterm getName]]} continue
+    if {![string match "link_[string index $side 0]_out_*" [$bterm getName]]} continue
     set inst [port_register $bterm 1]
     if {$inst eq {}} continue
     set box [$bterm getBBox]
@@ -135,7 +137,7 @@ foreach side {north east south west} {
     lappend port_registers $inst
     set distance [expr {max($distance, $cost)}]
   }
-  puts [format "Placed %d %s link registers, at most %.1f um from their pins" \
+  puts [format "Placed %d %s link output registers, at most %.1f um from their pins" \
     [llength $pins] $side [expr {$distance / double($dbu)}]]
 }
 

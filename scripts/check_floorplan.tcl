@@ -223,21 +223,17 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins_face_across [expr {$pairs > 0 && ![llength $unfaced]}] \
   "[llength $unfaced] of $pairs east and west link pins not level with the opposite in or out pin [lrange $unfaced 0 4]"
-# Link registers: each within 30 um of its pin (integration notes, Pins). An output register drives
-# its pin, and an input register is the only load of its pin, through buffers and inverters only.
+# Link output registers: each within 30 um of the pin that it drives (integration notes, Pins),
+# through buffers and inverters only
 source flow/port_register.tcl
 set far {}
 set registers 0
-set unregistered 0
 set farthest 0.0
 foreach bterm [$block getBTerms] {
-  if {![string match link_?_* [$bterm getName]]} continue
+  if {![string match link_?_out_* [$bterm getName]]} continue
   set inst [port_register $bterm 5]
   if {$inst eq {}} {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend far "[$bterm getName]:no_register"
-    }
-    incr unregistered
+    lappend far "[$bterm getName]:no_register"
     continue
   }
   incr registers
@@ -250,9 +246,9 @@ foreach bterm [$block getBTerms] {
     lappend far [format "%s:%.1f" [$bterm getName] $distance]
   }
 }
-verdict link_registers [expr {$registers > 0 && ![llength $far]}] \
-  [format "%d link pins with a register, farthest %.1f um from its pin, %d inputs through other logic; over 30 um or unregistered: %d %s" \
-  $registers $farthest $unregistered [llength $far] [lrange $far 0 4]]
+verdict link_output_registers [expr {$registers > 0 && ![llength $far]}] \
+  [format "%d link output registers, farthest %.1f um from its pin; over 30 um or unregistered: %d %s" \
+  $registers $farthest [llength $far] [lrange $far 0 4]]
 
 foreach key [array names slots *,*] {
   lassign [split $key ,] side layer
