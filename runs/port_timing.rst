@@ -153,9 +153,9 @@ the west queue's clock gate.
 ``7505c85`` places every link output register, and every input register
 that is the only load of its pin, in the free row slot nearest its pin
 before global placement, and holds it there until global placement ends.
-The floorplan check has a new item, ``link_registers``, that fails when a
-link register is more than 30 um from its pin. It fails on place-23 (1,823
-of 2,328 registers) and on ``tests/cases/floorplan_register_away.tcl``.
+The floorplan check has a new item that fails when a link register is more
+than 30 um from its pin. It fails on place-23 (1,823 of 2,328 registers) and
+on ``tests/cases/floorplan_register_away.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -165,24 +165,80 @@ of 2,328 registers) and on ``tests/cases/floorplan_register_away.tcl``.
      - Setup at SS
      - TNS
      - Link outputs at SS (ideal clocks)
-     - Farthest link register
+     - Farthest link output register
    * - place-24
      - ``b8f2f22`` (registers placed freely)
      - -49.4 ps
      - -39.1 ns
      - -3.7 ps (east) to 33.1 ps
-     - 301.4 um
+     - 290.9 um
    * - place-25
-     - ``7505c85`` (inputs and outputs beside their pins)
+     - ``7505c85`` (inputs and outputs held at their pins)
      - -92.4 ps
      - -64.3 ns
      - 207.6 ps (south) to 260.6 ps
-     - 14.2 um
+     - 14.2 um (inputs included)
+   * - place-26
+     - ``e984ddc`` (outputs held at their pins)
+     - -46.1 ps
+     - -18.3 ns
+     - 224.3 ps (south) to 265.3 ps
+     - 10.7 um
 
-Both runs have the RTL of ``4b19a24``, with 8 and 7 threads. The outputs
-gain more than 200 ps. The input registers at their pins cost the west
-input's route compute: place-25's worst path starts at
-``u_in_w.link_side``, now on the west edge above the stack, passes about
-200 ps of wire to the route compute and the offer logic beside the stack,
-and ends at ``u_in_w.off_reduce`` and ``u_red.u_table.link_offered[3]``
-(-92.4 ps).
+All three have the RTL of ``4b19a24`` and ran ``make place`` with 8, 7 and 8
+threads. Holding the outputs gains more than 200 ps on every link. Holding
+the inputs too cost the west input's route compute: place-25's worst path
+starts at ``u_in_w.link_side``, then on the west edge above the stack,
+passes about 200 ps of wire to the route compute and the offer logic beside
+the stack, and ends at ``u_in_w.off_reduce`` and
+``u_red.u_table.link_offered[3]`` (-92.4 ps)::
+
+      92.2  wire36174     BUFx16f   u_in_w.link_side
+     302.1  rebuffer37442 BUFx2
+     553.4  _122785_      AND4x2    tile_x_q, u_regs.bound_x     (route compute)
+     787.0  _151916_      OA21x2    u_in_w.u_hdr.u_ram, header pointers
+     961.6  _188545_      AO22x2    u_red.u_table pick terms
+     980.6  u_red.u_table.link_offered[3]_reg/D         slack -92.4
+
+``e984ddc`` therefore holds the output registers only, and the check item is
+``link_output_registers``. The input registers are placed with the logic
+that they feed. The link inputs met setup on route-11 except
+``link_w_in_valid`` into the west queue's clock gate (-34.0 ps).
+
+The estimated congestion after placement grew with both changes: 74
+overflowing entries in place-23's report, 216 in place-24 and 300 in
+place-26, most of them horizontal and in the south band below the second
+partial-sum macro (x 120 to 160 um, y 0 to 40 um: 19, 94 and 174 entries).
+That band carries the crossbar's west outputs to the south part of the west
+edge.
+
+The clock tree
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Setup at SS
+     - TNS
+     - Hold SS / FF
+     - Hold cells
+   * - cts-13
+     - place-23
+     - -230.5 ps
+     - -375.5 ns
+     - -79.1 / -77.2 ps
+     - 11,025
+   * - cts-14
+     - place-25
+     - -170.6 ps
+     - -280.4 ns
+     - -49.9 / -39.1 ps
+     - 10,814
+   * - cts-15
+     - place-26
+     - -171.6 ps
+     - -182.5 ns
+     - -39.9 / -32.4 ps
+     - 10,415
