@@ -751,3 +751,53 @@ sign-off runs compare their figures with it.
      - 46,154 router markers
      - not reported
      - `port_faults.rst <port_faults.rst>`_
+   * - place-24
+     - ``4b19a24`` (pick loop read ahead), flow of ``b8f2f22``, ``make place``, 8 threads
+     - global and detailed placement, repair, global route estimate
+     - -49.4
+     - -39.1
+     - not timed
+     - 216 entries (estimate)
+     - not run
+     - 37,643 (49%)
+     - `port_timing.rst <port_timing.rst>`_
+   * - place-25
+     - ``4b19a24``, flow of ``7505c85`` (link input and output registers held at their pins), 7 threads
+     - global and detailed placement, repair, global route estimate
+     - -92.4
+     - -64.3
+     - not timed
+     - 251 entries (estimate)
+     - not run
+     - 37,853 (49%)
+     - `port_timing.rst <port_timing.rst>`_
+   * - place-26
+     - ``4b19a24``, flow of ``e984ddc`` (link output registers held at their pins), 8 threads
+     - global and detailed placement, repair, global route estimate
+     - -46.1
+     - -18.3
+     - not timed
+     - 300 entries (estimate)
+     - not run
+     - 37,719 (49%)
+     - `port_timing.rst <port_timing.rst>`_
+   * - cts-14
+     - ``4b19a24`` (place-25 database), ``make cts``, 7 threads
+     - clock tree, balance step, scan order, hold repair
+     - -170.6
+     - -280.4
+     - -49.9 ps SS, -39.1 ps FF
+     - not run
+     - not run
+     - 40,072; +10,814 hold cells
+     - `port_timing.rst <port_timing.rst>`_
+   * - cts-15
+     - ``4b19a24`` (place-26 database), ``make cts``, 8 threads
+     - clock tree, balance step, scan order, hold repair
+     - -171.6
+     - -182.5
+     - -39.9 ps SS, -32.4 ps FF
+     - not run
+     - not run
+     - 39,926; +10,415 hold cells
+     - `port_timing.rst <port_timing.rst>`_
