@@ -801,3 +801,33 @@ sign-off runs compare their figures with it.
      - not run
      - 39,926; +10,415 hold cells
      - `port_timing.rst <port_timing.rst>`_
+   * - grt-15
+     - ``4b19a24`` (cts-14 database), ``make grt`` with ``ARLES_GRT_ALLOW_CONGESTION=1``, 7 threads
+     - global route, design and hold repair, incremental route, in 7,256 s
+     - -443.9 (global-route parasitics)
+     - -885.9
+     - -19.5 ps SS, -49.7 ps FF
+     - 236 (M6 110, M4 77)
+     - not run
+     - 40,595; +1,523 buffers, +2,013 hold cells
+     - `port_timing.rst <port_timing.rst>`_
+   * - grt-16
+     - ``4b19a24`` (cts-15 database), ``make grt`` with ``ARLES_GRT_ALLOW_CONGESTION=1``, 6 threads
+     - global route; stopped in its design repair to free memory for route-12
+     - not reported
+     - not reported
+     - not reported
+     - 386 (M6 164, M4 120, M2 92)
+     - not run
+     - not reported
+     - `port_timing.rst <port_timing.rst>`_
+   * - route-12
+     - ``4b19a24`` (grt-15 database), ``make route finish`` with ``ARLES_DR_ITERATIONS=0``, 14 threads
+     - detailed router's first pass (2,250 s), fillers, GDS
+     - -572.3 (flow's report, extracted)
+     - -1,186.4
+     - -27.2 ps SS, -48.2 ps FF
+     - not applicable
+     - 47,810 router markers
+     - not reported
+     - `port_timing.rst <port_timing.rst>`_

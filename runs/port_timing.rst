@@ -242,3 +242,59 @@ The clock tree
      - -182.5 ns
      - -39.9 / -32.4 ps
      - 10,415
+
+The layout
+----------
+
+The place-25 database went on through the flow, since the global route of
+place-26's line could not finish its hold repair in the working window:
+cts-14, grt-15 and route-12 (the detailed router's first pass,
+``ARLES_DR_ITERATIONS=0``, 14 threads), all with
+``ARLES_GRT_ALLOW_CONGESTION=1``. Its flow is that of ``7505c85``, which
+holds the link input registers at their pins as well. cts-15 went on into
+its global route (grt-16): 386 units of total overflow (M6 164, M4 120, M2
+92) against 236 in grt-15. Its repair was then stopped, to free memory for
+route-12's detailed router, and grt-16 wrote no repaired database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-11 line (``f4e48af``)
+     - route-12 line (``4b19a24``, flow of ``7505c85``)
+   * - after the tree
+     - -230.5 ps, TNS -375.5 ns (cts-13)
+     - -170.6 ps, TNS -280.4 ns (cts-14)
+   * - global route, repaired
+     - -470.7 ps, TNS -1,111.8 ns; hold 21.1 ps SS, -11.9 ps FF; 26
+       overflow edges (grt-14)
+     - -443.9 ps, TNS -885.9 ns; hold -19.5 ps SS, -49.7 ps FF; 236 total
+       overflow, M6 110, M4 77 (grt-15)
+   * - routed, flow's report
+     - -561.3 ps, TNS -1,538.3 ns; hold 8.1 ps SS, -17.4 ps FF; 46,154
+       markers (route-11)
+     - -572.3 ps, TNS -1,186.4 ns; hold -27.2 ps SS, -48.2 ps FF; FF setup
+       -33.7 ps; 47,810 markers (route-12)
+
+grt-15's hold repair started from 2,850 failing endpoints and ran 2,850
+iterations in about 90 minutes; from iteration 1,360 on it held TNS at
+-104 ps and the worst endpoint, a scan input of
+``u_in_w.arrival_index``, at -64.7 ps. The stage took 7,256 s.
+
+The pick loop is no longer the worst path after the global route. Both
+grt-15 and route-12 end their worst paths at the local input's offer
+registers (``u_local.xbar_offer``, ``u_local.front``), from the result
+queue's read pointer ``u_red.u_result.read_pointer_replica[7]``. In grt-15
+the launching register's clock arrives at 541 ps and the capturing one's at
+391 ps, and the path has slews of 190 to 270 ps behind single-strength
+gates (NAND2x1 into 23.9 fF)::
+
+    540.8  u_red.u_result.read_pointer_replica[7]_reg/CLK
+    686.5  QN            slew 191.8
+    868.3  NAND2x1       slew 269.7   23.9 fF
+   1448.7  AND4x1        slew 242.6   21.4 fF
+   1753.5  u_local.xbar_offer[1]_reg/D     slack -443.9
+
+scripts/check_targets.tcl on route-12: SLVT 12.9% of 155,843 cells;
+clk_core clock pins spread over 91.4 ps (112.2 ps on route-11); three signal
+nets with wires in a reserved M7 stripe (five on route-11).
