@@ -10,60 +10,57 @@ ports to flits. The block is one flat level, `arles_rtr`, with 14 SRAM macros.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture is the routed database of run route-11 (cells and M1 to M4), drawn by
+The picture is the routed database of run route-12 (cells and M1 to M4), drawn by
 `make picture-final`.
 
 **Status: not signed off.** The RTL, the testbench, the protocol models, the
 specification and the flow to GDS are in place, and RTL freeze is declared at `d2bf9c0`
-with the core fixed at 340.146 x 226.80 um. Six changes after freeze have a reason from a
-report or a failing test, listed in the specification (RTL freeze). The last four mend
-faults seen at the ports (`runs/port_faults.rst`): `MCAST_GRANTS` counts both forks
-granted in one cycle (`5169cd6`), the later packets of an unaligned INCR burst start at
-their first beat's AXI4 address (`9652856`), a reduction head no longer starves for its
-table lookup and complete results leave in round robin (`818cdb3`, `f4e48af`). The east
-and west link pins now face each other across abutted tiles (`b8f2f22`), which the
-floorplan check holds.
+with the core fixed at 340.146 x 226.80 um. Seven changes after freeze have a reason from a
+report or a failing test, listed in the specification (RTL freeze). Four mend faults seen
+at the ports (`runs/port_faults.rst`): `MCAST_GRANTS` counts both forks granted in one
+cycle (`5169cd6`), the later packets of an unaligned INCR burst start at their first
+beat's AXI4 address (`9652856`), a reduction head no longer starves for its table lookup
+and complete results leave in round robin (`818cdb3`, `f4e48af`). The east and west link
+pins face each other across abutted tiles (`b8f2f22`), which the floorplan check holds.
+The last change (`4b19a24`) takes back the pick-loop timing that the lookup mend cost,
+and the placement now holds every link output register at its pin (`e984ddc`), which
+the floorplan check also holds (`runs/port_timing.rst`).
 
-- The bench, coverage and mutants pass on the RTL of `f4e48af` (`make front`): port
+- The bench, coverage and mutants pass on the RTL of `4b19a24` (`make front`): port
   throughput 99.4%, head latency 5 cycles, reduction throughput 100%. One mutant
-  survives and is listed in the specification's bench gaps.
-- The layout of `f4e48af` (place-23, cts-13, grt-14, route-11: the detailed router's first pass only) is
-  the design's current layout. At global route its setup slack is -470.7 ps at SS (TNS -1,111.8 ns),
-  on the reduction pick loop, which the lookup mend lengthened by about 90 ps at
-  placement (place-22 on the frozen RTL: -54.0 ps; place-23: -140.4 ps). Hold is 21.1 ps
-  at SS and -11.9 ps at FF, and the global route left 26 edges of overflow. The routed
-  and extracted database reads -561.3 ps at SS (TNS -1,538.3 ns) and -17.4 ps of hold at
-  FF in the flow's report, with 46,154 router markers after the first pass.
-  Split sign-off runs on route-11 (signoff-6, with `--record`): function (bench, coverage,
-  mutants, the gate-level bench, goals), logic (size, structure, equivalence, RTL match,
-  crossings), placement, macros, grid, power (178.4 mW), corners and parasitics pass.
-  Slack fails (-561.3 ps at SS on 8,206 endpoints, -192.4 ps at TT, -1.2 ps at FF on 2,
-  output setup -228.9 ps on the west link outputs, hold -19.1 ps at FF on 226 endpoints),
-  as do electrical (slew at 2,098 pins at SS), IR (VSS 4.02%), DRC (28 of 31 items, on
-  the router's first pass) and LVS (3,301 shorts).
-  Routing fails 43 of 47 items, as on route-9. Clocks, sdc, constrained and exceptions
-  were not run.
-- Route-9 (the frozen RTL of `4fd3dee`, the grid of `ad2f687`, the detailed router's first
-  pass only; `runs/signoff_pass.rst`) is the routed database with the most sign-off
-  checks reported: every check but four ran in seven split runs (signoff-5,
-  `runs/whole_run.rst`), which wrote `runs/signoff.csv`. Function, logic, placement,
-  macros, grid, power, corners and parasitics pass; slack (-456.1 ps at SS, -16.1 ps of
-  hold at FF), electrical, IR (4.33%), routing, DRC and LVS (2,909 shorts) fail.
+  survives and is listed in the specification's bench gaps. The reduction table of
+  `4b19a24` is proven equivalent, register for register, to that of `f4e48af`.
+- The current flow (`e984ddc`) on that RTL reads -46.1 ps at SS after placement (TNS
+  -18.3 ns; place-26), against -54.0 ps for the frozen RTL (place-22) and -140.4 ps for
+  `f4e48af` (place-23), with the link outputs 224 to 265 ps inside their budget with
+  ideal clocks. After the tree it reads -171.6 ps (TNS -182.5 ns) and -39.9 ps of hold at
+  SS (cts-15). Its global route (grt-16) left 386 units of overflow, mostly horizontal in
+  the south band, and was stopped in its repair; this flow has no routed database yet.
+- Route-12 is the current routed database: the RTL of `4b19a24` with the flow of
+  `7505c85`, which holds the link input registers at their pins as well (place-25, cts-14,
+  grt-15; the detailed router's first pass only). The flow's report reads -572.3 ps at SS
+  (TNS -1,186.4 ns), -27.2 ps of hold at SS and -48.2 ps at FF, with 47,810 router
+  markers. Its worst paths run from the result queue's read pointer to the local input's
+  offer registers, behind 150 ps of clock skew, no longer through the pick loop.
+SIGNOFF7_LINE
+- Route-11 (`f4e48af`) and route-9 (the frozen RTL) are the routed databases before it,
+  with split sign-off runs signoff-6 and signoff-5 (`runs/port_faults.rst`,
+  `runs/whole_run.rst`). On route-11 function, logic, placement, macros, grid, power
+  (178.4 mW), corners and parasitics passed; slack (-561.3 ps at SS, output setup
+  -228.9 ps on the west link outputs), electrical, IR (VSS 4.02%), routing, DRC and LVS
+  (3,301 shorts) failed.
 - Clocks, sdc, constrained and exceptions are not reported on any routed database. They
   read the command's timing audit, which traced about 73 of 4,674 ports a minute, one
   mode after the other, in the whole run signoff-4, stopped after 175 minutes.
-- The grid of this revision feeds every macro's rail ends from the nearest slot on the
-  rows and gives every macro at least four straps of each net. Rebuilt alone on a copy
-  of route-9 (probe ir-3) it read 3.004% on VDD and 2.58% on VSS. Placed and routed in
-  route-11 it reads 3.0% on VDD (21.0 mV, within the limit) and 4.02% on VSS, at a clock
-  buffer just above the south queue's first data macro, at 178.4 mW (signoff-6).
+  `signoff run --early` passes them on place-26's placed database.
 - The four-state check passes on the placed and routed netlists of `4fd3dee`, and the
-  scan shift check on the routed one; neither has run on the layout of `f4e48af`.
+  scan shift check on the routed one; neither has run on a later layout.
 
-The bench figures, mutants and coverage come from `make front` on `f4e48af`; the flow
-figures name their run. The figures of place-23 to route-11 come from a clean build of
-`f4e48af`; the other routed and sign-off figures are those of route-9, built by `daf66ba`.
-`runs/` has the records and `signoff/pending` every open item.
+The bench figures, mutants and coverage come from `make front` on `4b19a24`; the flow
+figures name their run. place-24 to place-26, cts-14, cts-15 and grt-16 come from
+builds of `4b19a24` with the flows of `b8f2f22`, `7505c85` and `e984ddc`; grt-15 and
+route-12 from the build of `7505c85`. `runs/` has the records and `signoff/pending`
+every open item.
 
 ## Targets and results
 
@@ -77,15 +74,15 @@ figures name their run. The figures of place-23 to route-11 come from a clean bu
 | Uncertainty 30 ps setup, 8 ps hold | in the SDC; `signoff --early` sdc check passes | early on place-5 |
 | Port budgets 470 / 380 / 755 ps | in the SDC from the mean clock arrival; `signoff --early` passes | early on place-5 |
 | Outline 1.5:1 at 46% starting utilization | core 340.146 x 226.80 um (77,145 um2), die 342.306 x 228.96 um, fixed at RTL freeze from 18,795 um2 of cells and 16,685 um2 of macros | place-14 synthesis |
-| South edge and link edges | pin-order file read by the floorplan script; east and west link pins face the abutted neighbor's pins of the same name (`pins_face_across` in `scripts/check_floorplan.tcl`: 0 of 1,172 pins off) | place-6, place-23 |
-| M1-M7 signal, M8/M9 power, a third of M7 reserved | 1,783 of 5,349 M7 tracks reserved in 15 stripes; 26 edges of overflow in the global route of grt-14 (zero in grt-11); 5 signal nets with wires in a stripe after route-11's first routing pass, 1 after route-9's (`scripts/check_targets.tcl`) | grt-14, route-11, grt-11, route-9 |
-| SLVT at most 25% of cells | 13.2% of the routed cells (20,035 of 151,334, `scripts/check_targets.tcl`) | route-11 |
+| South edge and link edges | pin-order file read by the floorplan script; east and west link pins face the abutted neighbor's pins of the same name (`pins_face_across` in `scripts/check_floorplan.tcl`: 0 of 1,172 pins off); every link output register within 30 um of its pin (`link_output_registers`: farthest 10.7 um; 290.9 um with the registers placed freely on place-24) | place-6, place-26, place-24 |
+| M1-M7 signal, M8/M9 power, a third of M7 reserved | 1,783 of 5,349 M7 tracks reserved in 15 stripes; 236 units of overflow in the global route of grt-15 (zero in grt-11); 3 signal nets with wires in a stripe after route-12's first routing pass, 5 after route-11's (`scripts/check_targets.tcl`) | grt-15, route-12, grt-11, route-11 |
+| SLVT at most 25% of cells | 12.9% of the routed cells (20,123 of 155,843, `scripts/check_targets.tcl`) | route-12 |
 | Static IR drop within 3% | on route-11 VDD 3.0% (21.0 mV) and VSS 4.02% at a clock buffer above the south queue's first data macro, at 178.4 mW (not met); on route-9 VDD 4.33% at the rail ends right of the south queue's data macro, VSS 3.41% at the north header macro, at 173.2 mW (not met); the grid of this revision on a copy of route-9: VDD 3.004%, VSS 2.58% (not met, not routed) | signoff-6, signoff-5, ir-3 |
 | Head flit pin to pin at most 6 cycles | 5 cycles (`head_latency_cycles`) | bench `latency` |
 | One flit per port per cycle | 99.4% (`port_throughput_pct`, goal 99) | bench `workload` |
 | n flows merged give one flit every n-1 cycles | 100% of one flit per four cycles at five FP32 flows (`reduce_throughput_pct`, goal 99); two flows and every input pair 100% | bench `reduce` |
-| About 50,000 cells | 119,796 cells at synthesis of `f4e48af` with `INT_LANES` = 4 (119,155 for the frozen RTL; see the specification, Size and RTL freeze) | place-23 synthesis |
-| Testbench coverage, lines and branches at least 90% | passes on the RTL of `f4e48af` (`make front`) | front |
+| About 50,000 cells | 121,147 cells at synthesis of `4b19a24` with `INT_LANES` = 4 (119,155 for the frozen RTL; see the specification, Size and RTL freeze) | place-24 synthesis |
+| Testbench coverage, lines and branches at least 90% | passes on the RTL of `4b19a24` (`make front`) | front |
 
 Bench runs, mutants, coverage and `signoff --early` are repeated by CI on every landing. CI caps
 the placement's setup repair at 300 iterations to hold its run time, so its placed timing
