@@ -298,3 +298,61 @@ gates (NAND2x1 into 23.9 fF)::
 scripts/check_targets.tcl on route-12: SLVT 12.9% of 155,843 cells;
 clk_core clock pins spread over 91.4 ps (112.2 ps on route-11); three signal
 nets with wires in a reserved M7 stripe (five on route-11).
+
+Sign-off of route-12 (signoff-7)
+--------------------------------
+
+Six split runs with ``--record`` read route-12's database, as signoff-6 read
+route-11's. At the time of this record five had ended: function (bench,
+coverage, mutants, gate-level bench, goals) and logic (size, structure,
+equivalence, RTL match, crossings) pass, and so do placement, macros, grid
+and power (176.7 mW). IR fails, and LVS reports 3,509 shorts. The timing
+run had written its functional-mode reports for SS, TT and FF but had not
+ended, and routing, antenna, electrical, DRC and the shift mode had not
+reported; they are not counted here. The figures below are read from the
+timing run's functional-mode tables (``sta.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-12 (signoff-7)
+     - route-11 (signoff-6)
+   * - setup at SS
+     - -572.3 ps, 9,321 endpoints, TNS -1,187.6 ns
+     - -561.3 ps, 8,206 endpoints, TNS -1,535 ns
+   * - setup at TT and FF
+     - -180.6 ps; -33.7 ps at FF
+     - -192.4 ps; -1.2 ps at FF
+   * - worst pick-loop endpoint at SS
+     - -414.9 ps (``track_ready[2]``)
+     - -561.3 ps (``track_ready[2]``)
+   * - link output setup at SS
+     - met on every link: north 249.7 ps, east 260.5 ps, south 137.7 ps,
+       west 214.0 ps
+     - west -228.9 ps, north -158.5 ps, south -119.2 ps, east -39.3 ps
+   * - link input setup at SS
+     - south -130.8 ps (``u_in_s.link_data[171]``), east -2.3 ps; 32
+       endpoints
+     - west -34.0 ps (``link_w_in_valid``)
+   * - hold at SS and FF
+     - -27.2 ps (6 endpoints); -48.2 ps at FF
+     - -21.1 ps (23); -19.1 ps at FF (226)
+   * - static IR drop
+     - VDD 4.63% at ``clkbuf_leaf_19_u_out_s.data_clk`` (321.0, 4.6), VSS
+       3.59% beside it
+     - VDD 3.0%, VSS 4.02%
+   * - LVS shorts
+     - 3,509
+     - 3,301
+
+Holding the output registers at their pins closes every link output at
+sign-off. Holding the south input registers at theirs (the flow of
+``7505c85``, not the current one) puts them on early clock leaves at the
+south edge, 131 ps short of their input budget. The south output registers
+now clock their data from leaf buffers on the bottom rows of the south-east
+corner, where the grid feeds least, and the worst drop moved there. The
+pick loop is 146 ps better than on route-11 but still 415 ps short after
+routing, where placement (place-24, place-26) had it at the frozen RTL's
+figure. The routed loss comes with the global route and the tree, as on
+route-11, and has not been traced on this database.

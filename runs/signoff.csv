@@ -14,7 +14,7 @@ arles_rtr,core_area_um2,77145.1
 arles_rtr,die_area_um2,78374.4
 arles_rtr,hold_slack_ns,-0.021139
 arles_rtr,period_ns,0.943
-arles_rtr,power_mw,178.364
+arles_rtr,power_mw,176.743
 arles_rtr,setup_slack_ns,-0.561318
-arles_rtr,synth_cells,119782
+arles_rtr,synth_cells,121133
 arles_rtr,wire_length_um,2.07046e+06

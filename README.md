@@ -42,7 +42,17 @@ the floorplan check also holds (`runs/port_timing.rst`).
   (TNS -1,186.4 ns), -27.2 ps of hold at SS and -48.2 ps at FF, with 47,810 router
   markers. Its worst paths run from the result queue's read pointer to the local input's
   offer registers, behind 150 ps of clock skew, no longer through the pick loop.
-SIGNOFF7_LINE
+- Split sign-off runs on route-12 (signoff-7, with `--record`): function (bench,
+  coverage, mutants, the gate-level bench, goals), logic (size, structure, equivalence,
+  RTL match, crossings), placement, macros, grid and power (176.7 mW) pass. Every link
+  output meets its budget (west 214.0 ps, south 137.7 ps of slack), where route-11 missed
+  by up to 228.9 ps. Slack fails in the functional mode: -572.3 ps at SS on 9,321
+  endpoints, -180.6 ps at TT, -33.7 ps at FF, the pick loop at -414.9 ps (-561.3 ps on
+  route-11), the south link inputs held at their pins at -130.8 ps, and hold at -48.2 ps
+  at FF. IR fails (VDD 4.63% at a clock leaf of the south output registers in the
+  south-east corner) and LVS reports 3,509 shorts. The timing run had not ended when
+  these figures were taken from its tables, and routing, antenna, electrical, DRC and the
+  shift mode are not reported for route-12.
 - Route-11 (`f4e48af`) and route-9 (the frozen RTL) are the routed databases before it,
   with split sign-off runs signoff-6 and signoff-5 (`runs/port_faults.rst`,
   `runs/whole_run.rst`). On route-11 function, logic, placement, macros, grid, power
@@ -66,8 +76,8 @@ every open item.
 
 | Target (Arles-RTR requirements) | Measured | Run |
 |---|---|---|
-| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | on the RTL of `f4e48af`, extracted on route-11 (first routing pass): -561.3 ps, TNS -1,535 ns, 8,206 of 56,517 endpoints, -192.4 ps at TT, output setup -228.9 ps (signoff-6); -140.4 ps after placement (place-23), -230.5 ps after the tree (cts-13), -470.7 ps with global-route parasitics (grt-14), on the reduction pick loop; on the frozen RTL, extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3, signoff-5); with global-route parasitics -340.1 ps in the pass of grt-12; after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | signoff-6, place-23, cts-13, grt-14, signoff-5, grt-12, place-20, place-19, cts-10, grt-11 |
-| Hold at FF | on the RTL of `f4e48af`, extracted on route-11: -19.1 ps at FF on 226 endpoints, -21.1 ps at SS on 23 (signoff-6); at global route 21.1 ps at SS and -11.9 ps at FF (grt-14); on the frozen RTL -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3, signoff-5 on route-9); in the pass of cts-11 and grt-12, -9.1 ps at FF after the tree and 0.2 ps after the global route | signoff-6, grt-14, signoff-5, cts-11, grt-12 |
+| Core clock 1.06 GHz at SS, 0.63 V, 100 C, with OCV | on the RTL of `4b19a24`, extracted on route-12 (flow of `7505c85`, first routing pass): -572.3 ps, TNS -1,187.6 ns, 9,321 endpoints, -180.6 ps at TT, -33.7 ps at FF, every link output met (signoff-7); -46.1 ps after placement with the current flow (place-26), -171.6 ps after the tree (cts-15); on the RTL of `f4e48af`, extracted on route-11 (first routing pass): -561.3 ps, TNS -1,535 ns, 8,206 of 56,517 endpoints, -192.4 ps at TT, output setup -228.9 ps (signoff-6); -140.4 ps after placement (place-23), -230.5 ps after the tree (cts-13), -470.7 ps with global-route parasitics (grt-14), on the reduction pick loop; on the frozen RTL, extracted on route-9 (detailed router's first pass): -456.1 ps, TNS -824.9 ns, 7,745 of 56,365 endpoints, -87.5 ps at TT, output setup -113.8 ps (signoff-3, signoff-5); with global-route parasitics -340.1 ps in the pass of grt-12; after placement -58.1 ps (place-20; -42.0 ps on the RTL of `3ea10c8`, place-19), after the tree -178.0 ps, with global-route parasitics -335.4 ps | signoff-7, place-26, cts-15, signoff-6, place-23, cts-13, grt-14, signoff-5, grt-12, place-20, place-19, cts-10, grt-11 |
+| Hold at FF | on the RTL of `4b19a24`, extracted on route-12: -48.2 ps at FF, -27.2 ps at SS on 6 endpoints (signoff-7); on the RTL of `f4e48af`, extracted on route-11: -19.1 ps at FF on 226 endpoints, -21.1 ps at SS on 23 (signoff-6); at global route 21.1 ps at SS and -11.9 ps at FF (grt-14); on the frozen RTL -16.1 ps at FF on 104 endpoints, -8.9 ps at SS on 1 (signoff-3, signoff-5 on route-9); in the pass of cts-11 and grt-12, -9.1 ps at FF after the tree and 0.2 ps after the global route | signoff-7, signoff-6, grt-14, signoff-5, cts-11, grt-12 |
 | AXI4-Lite at 530 MHz, synchronous with the core clock | clk_cfg paths met after placement (worst +165 ps) | place-6 |
 | Scan shift at 100 MHz | shift-mode SDC passes `signoff --early`; all 16 chains (26,681 scan flops) shift their patterns through in simulation of the routed netlist of route-9 (`scripts/check_scan_shift.tcl`) | early, route-9 |
 | Modes func and shift; full scan and clock gating | 26,025 flops swapped to SDFH in 16 chains (one on clk_cfg); ICG clock gates behind `clock_gate` | place-6 |
@@ -77,7 +87,7 @@ every open item.
 | South edge and link edges | pin-order file read by the floorplan script; east and west link pins face the abutted neighbor's pins of the same name (`pins_face_across` in `scripts/check_floorplan.tcl`: 0 of 1,172 pins off); every link output register within 30 um of its pin (`link_output_registers`: farthest 10.7 um; 290.9 um with the registers placed freely on place-24) | place-6, place-26, place-24 |
 | M1-M7 signal, M8/M9 power, a third of M7 reserved | 1,783 of 5,349 M7 tracks reserved in 15 stripes; 236 units of overflow in the global route of grt-15 (zero in grt-11); 3 signal nets with wires in a stripe after route-12's first routing pass, 5 after route-11's (`scripts/check_targets.tcl`) | grt-15, route-12, grt-11, route-11 |
 | SLVT at most 25% of cells | 12.9% of the routed cells (20,123 of 155,843, `scripts/check_targets.tcl`) | route-12 |
-| Static IR drop within 3% | on route-11 VDD 3.0% (21.0 mV) and VSS 4.02% at a clock buffer above the south queue's first data macro, at 178.4 mW (not met); on route-9 VDD 4.33% at the rail ends right of the south queue's data macro, VSS 3.41% at the north header macro, at 173.2 mW (not met); the grid of this revision on a copy of route-9: VDD 3.004%, VSS 2.58% (not met, not routed) | signoff-6, signoff-5, ir-3 |
+| Static IR drop within 3% | on route-12 VDD 4.63% and VSS 3.59% at clock leaves of the south output registers in the south-east corner, at 176.7 mW (not met); on route-11 VDD 3.0% (21.0 mV) and VSS 4.02% at a clock buffer above the south queue's first data macro, at 178.4 mW (not met); on route-9 VDD 4.33% at the rail ends right of the south queue's data macro, VSS 3.41% at the north header macro, at 173.2 mW (not met); the grid of this revision on a copy of route-9: VDD 3.004%, VSS 2.58% (not met, not routed) | signoff-7, signoff-6, signoff-5, ir-3 |
 | Head flit pin to pin at most 6 cycles | 5 cycles (`head_latency_cycles`) | bench `latency` |
 | One flit per port per cycle | 99.4% (`port_throughput_pct`, goal 99) | bench `workload` |
 | n flows merged give one flit every n-1 cycles | 100% of one flit per four cycles at five FP32 flows (`reduce_throughput_pct`, goal 99); two flows and every input pair 100% | bench `reduce` |
