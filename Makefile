@@ -84,9 +84,8 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 
 # Time caps of the later stages: a stage that runs past its cap is stopped and fails.
 CTS_TIME := 90m
-# The global route of the cts-6 database took 41 minutes and its hold repair passed the old 60-minute cap.
-# In run grt-14 the stage passed 120 minutes in its hold repair (1,179 endpoints at the start).
-GRT_TIME := 180m
+# Run grt-17 took 123 minutes on 14 threads, most of it in the hold repair of 2,119 endpoints.
+GRT_TIME := 240m
 ROUTE_TIME := 360m
 FINISH_TIME := 60m
 
@@ -99,9 +98,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts
 	timeout $(CTS_TIME) $(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
 
 $(STAMPS)/grt: flow/grt.tcl flow/tree.tcl $(SETUP) $(BUILD)/5_cts.odb FORCE
-	@mkdir -p $(STAMPS)
-	@{ md5sum $(filter-out FORCE,$^); echo "allow congestion: $(ARLES_GRT_ALLOW_CONGESTION)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: grt"; fi
+	$(stamp)
 
 $(BUILD)/5_grt.odb: $(STAMPS)/grt
 	timeout $(GRT_TIME) $(OPENROAD) -log $(LOGS)/5_grt.log flow/grt.tcl
@@ -174,7 +171,8 @@ early: $(BUILD)/4_place.odb
 
 # The whole sign-off on the final database, then the project's own checks on it (outside CI)
 # Each step runs even when one before it fails, and the target fails when any of them did.
-SIGNOFF_STEPS := signoff-run check-scan-shift-final check-four-state-final check-targets test-checks
+SIGNOFF_STEPS := check-global-route signoff-run check-scan-shift-final check-four-state-final check-targets \
+  test-checks
 
 .PHONY: signoff signoff-run check-scan-shift-final check-four-state-final $(SIGNOFF_STEPS)
 
@@ -184,6 +182,17 @@ signoff: $(BUILD)/6_final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+# Overflow left in the global route's database, as flow/grt.tcl counts it
+OVERFLOW_REPORT := $(BUILD)/reports/5_grt_overflow.txt
+
+check-global-route: $(BUILD)/5_grt.odb
+	@if [ ! -s $(OVERFLOW_REPORT) ]; then echo "FAIL global_route_overflow: no $(OVERFLOW_REPORT)"; exit 1; fi; \
+	line=$$(tail -n 1 $(OVERFLOW_REPORT)); \
+	units=$$(echo "$$line" | sed -n 's/^[a-z ]*: \(-\{0,1\}[0-9][0-9]*\) units of overflow$$/\1/p'); \
+	if [ -z "$$units" ]; then echo "FAIL global_route_overflow: no figure in $(OVERFLOW_REPORT)"; exit 1; fi; \
+	if [ "$$units" -ne 0 ]; then echo "FAIL global_route_overflow: $$line"; exit 1; fi; \
+	echo "PASS global_route_overflow: $$line"
 
 signoff-run: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full

@@ -9,6 +9,29 @@ set_propagated_clock [all_clocks]
 
 time_scan_enable
 
+# Sum the overflow of a global route from its congestion report
+# The router writes the report on every run, empty when no edge overflows, so a missing file or an
+# entry without its figure stops the stage.
+proc route_overflow {report} {
+  if {![file exists $report]} {
+    error "no congestion report $report"
+  }
+  set units 0
+  set entries 0
+  foreach line [split [exec cat $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr entries
+    } elseif {[regexp {overflow:\s*(-?[0-9]+)} $line -> amount]} {
+      incr units $amount
+      incr entries -1
+    }
+  }
+  if {$entries != 0} {
+    error "$report: $entries congestion entries without an overflow figure"
+  }
+  return $units
+}
+
 # Global route on M2 to M7, clocks on M5 to M7
 # The reserved M7 stripes are routing obstructions, which the router counts against each edge's capacity.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -18,17 +41,12 @@ foreach {layer adjustment} $route_layer_adjustments {
 # Given 50 iterations on the cts-2 database, the router spent over an hour in its ninth, while a run given
 # 10 reached zero overflow in 18 minutes.
 set global_route_iterations 10
-# A first pass may go on with a few overflowing edges when ARLES_GRT_ALLOW_CONGESTION is 1, and the
-# detailed router then has to clear them.
-set congestion_args {}
-if {[info exists ::env(ARLES_GRT_ALLOW_CONGESTION)] && $::env(ARLES_GRT_ALLOW_CONGESTION)} {
-  set congestion_args -allow_congestion
-}
-if {[catch {global_route -congestion_iterations $global_route_iterations -verbose {*}$congestion_args \
-    -congestion_report_file $report_dir/5_grt_congestion.rpt} message]} {
-  write_db $build_dir/5_grt_failed.odb
-  error "global route left overflow, see $report_dir/5_grt_congestion.rpt: $message"
-}
+# Overflow left by the router does not stop the stage. It is written to 5_grt_overflow.txt, and
+# make signoff fails its global-route step on it, so the flow still reaches the sign-off of the final
+# database and every miss there is measured.
+global_route -congestion_iterations $global_route_iterations -verbose -allow_congestion \
+  -congestion_report_file $report_dir/5_grt_congestion.rpt
+set overflow_notes [list "global route: [route_overflow $report_dir/5_grt_congestion.rpt] units of overflow"]
 puts "Global route done in [expr {[clock seconds] - $start}] s"
 write_db $build_dir/5_grt.odb
 
@@ -58,12 +76,17 @@ if {$hold_buffers > 0 || $design_buffers != 0} {
   global_route -start_incremental
   join_regions
   detailed_placement
-  # The incremental route must allow what the first route allowed: in run grt-8 it stopped on the 14
-  # overflowing edges left by the first route, and make deleted the database.
-  global_route -end_incremental {*}$congestion_args \
+  global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/5_grt_congestion_repaired.rpt
+  lappend overflow_notes \
+    "incremental route: [route_overflow $report_dir/5_grt_congestion_repaired.rpt] units of overflow"
 }
 write_db $build_dir/5_grt.odb
+
+# Record the overflow that the database keeps
+set overflow_file [open $report_dir/5_grt_overflow.txt w]
+puts $overflow_file [join $overflow_notes "\n"]
+close $overflow_file
 
 # Report timing at global route
 estimate_parasitics -global_routing

@@ -133,9 +133,11 @@ set repair_max_utilization 70
 # first pass (run route-2), and half of M2's capacity moves a quarter of its demand up to M4 to M7
 # (run route-3).
 set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
-# ARLES_DR_ITERATIONS caps the detailed router's optimization iterations for a run that must end by a
-# set time. The router counts its first pass as iteration 0, so 1 runs iterations 0 and 1 (run route-6).
-set detailed_route_iterations 64
+# Stop after the router's first pass, which it counts as iteration 0. No run on this design has ended a
+# second iteration: route-2 was a fifth of the way into it after a first pass of 2 h 4 min, and route-6
+# stopped early in it. The markers that the first pass leaves are sign-off's routing, DRC and LVS misses.
+# ARLES_DR_ITERATIONS asks for more (1 runs iterations 0 and 1).
+set detailed_route_iterations 0
 if {[info exists ::env(ARLES_DR_ITERATIONS)]} {
   set detailed_route_iterations $::env(ARLES_DR_ITERATIONS)
 }
