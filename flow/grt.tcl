@@ -9,27 +9,14 @@ set_propagated_clock [all_clocks]
 
 time_scan_enable
 
-# Sum the overflow of a global route from its congestion report
-# The router writes the report on every run, empty when no edge overflows, so a missing file or an
-# entry without its figure stops the stage.
-proc route_overflow {report} {
-  if {![file exists $report]} {
-    error "no congestion report $report"
+# Read the total overflow from the router's congestion table
+# The router prints the table only with -verbose, so a route whose log has none stops the stage.
+proc route_overflow {log} {
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+  if {$totals == {}} {
+    error "the global route printed no congestion table"
   }
-  set units 0
-  set entries 0
-  foreach line [split [exec cat $report] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr entries
-    } elseif {[regexp {overflow:\s*(-?[0-9]+)} $line -> amount]} {
-      incr units $amount
-      incr entries -1
-    }
-  }
-  if {$entries != 0} {
-    error "$report: $entries congestion entries without an overflow figure"
-  }
-  return $units
+  return [lindex $totals end]
 }
 
 # Global route on M2 to M7, clocks on M5 to M7
@@ -44,9 +31,10 @@ set global_route_iterations 10
 # Overflow left by the router does not stop the stage. It is written to 5_grt_overflow.txt, and
 # make signoff fails its global-route step on it, so the flow still reaches the sign-off of the final
 # database and every miss there is measured.
+utl::teeStringBegin
 global_route -congestion_iterations $global_route_iterations -verbose -allow_congestion \
   -congestion_report_file $report_dir/5_grt_congestion.rpt
-set overflow_notes [list "global route: [route_overflow $report_dir/5_grt_congestion.rpt] units of overflow"]
+set overflow_notes [list "global route: [route_overflow [utl::teeStringEnd]] units of overflow"]
 puts "Global route done in [expr {[clock seconds] - $start}] s"
 write_db $build_dir/5_grt.odb
 
@@ -76,10 +64,10 @@ if {$hold_buffers > 0 || $design_buffers != 0} {
   global_route -start_incremental
   join_regions
   detailed_placement
-  global_route -end_incremental -allow_congestion \
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_grt_congestion_repaired.rpt
-  lappend overflow_notes \
-    "incremental route: [route_overflow $report_dir/5_grt_congestion_repaired.rpt] units of overflow"
+  lappend overflow_notes "incremental route: [route_overflow [utl::teeStringEnd]] units of overflow"
 }
 write_db $build_dir/5_grt.odb
 
