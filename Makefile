@@ -84,8 +84,9 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 
 # Time caps of the later stages: a stage that runs past its cap is stopped and fails.
 CTS_TIME := 90m
-# Run grt-17 took 123 minutes on 14 threads, most of it in the hold repair of 2,119 endpoints.
-GRT_TIME := 240m
+# In run grt-18 the stage spent 15 minutes routing and 54 in its design repair, and its hold repair
+# visited 2,545 endpoints at about 10 a minute, which puts the stage near 340 minutes.
+GRT_TIME := 480m
 ROUTE_TIME := 360m
 FINISH_TIME := 60m
 
@@ -246,6 +247,11 @@ check-targets: $(BUILD)/6_final.gds
 
 # Each check on its bad input from tests/cases/ must report the failure that the input causes
 test-checks: $(BUILD)/4_place.odb $(BUILD)/6_final.gds
+	@echo "check-global-route must fail on the overflow of tests/cases/global_route_overflow.txt"
+	@if $(MAKE) --no-print-directory check-global-route OVERFLOW_REPORT=tests/cases/global_route_overflow.txt \
+	    > $(LOGS)/test_global_route.log; then echo "FAIL: the overflow passed"; exit 1; fi
+	@grep -q "^FAIL global_route_overflow: incremental route: 240 units" $(LOGS)/test_global_route.log || \
+	  { echo "FAIL: the overflow not reported"; exit 1; }
 	@echo "check_scan_shift must fail chain 5 with tests/cases/scan_chain_broken.tcl"
 	@if CASE=tests/cases/scan_chain_broken.tcl CHECK_DIR=$(BUILD)/checks/scan_shift_case \
 	    $(OPENROAD) -log $(LOGS)/test_scan_shift.log scripts/check_scan_shift.tcl; then \
