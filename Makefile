@@ -84,9 +84,10 @@ $(BUILD)/4_place.odb: $(STAMPS)/place
 
 # Time caps of the later stages: a stage that runs past its cap is stopped and fails.
 CTS_TIME := 90m
-# In run grt-18 the stage spent 15 minutes routing and 54 in its design repair, and its hold repair
-# visited 2,545 endpoints at about 10 a minute, which puts the stage near 340 minutes.
-GRT_TIME := 480m
+# Run grt-18 took 173 minutes on 8 threads: 15 to route, about 60 in design repair and about 95 in
+# the first pass of its hold repair, which visits every failing endpoint (2,545) whatever the cap on
+# its iterations.
+GRT_TIME := 360m
 ROUTE_TIME := 360m
 FINISH_TIME := 60m
 

@@ -51,10 +51,11 @@ set design_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells {expr {"*/$cell"}}]]
 estimate_parasitics -global_routing
 set cells_before [llength [$block getInsts]]
-# The repair checks its cap only between passes. Its first pass visits every endpoint that fails at
-# the start, one row of its table each (1,690 rows for 1,699 endpoints in run grt-8), so the cap of
-# 400 ends the repair after that pass. The pass is the longest step of the stage: grt-18 visited its
-# 2,545 endpoints at about 10 a minute.
+# On the route-5 database the repair took hold TNS from -6.4 ns to -0.23 ns in 400 iterations, at
+# about 8 s each, and from iteration 470 on added a buffer each time on one endpoint without gain, so
+# it is capped to end within the stage's time. The cap does not bound the count of the repair's own
+# table: in run grt-8 that went on to 1,690, one for each endpoint that failed at the start (1,699),
+# and the last 1,200 added buffers at -5.9 ps on one scan input without gain, in about 40 minutes.
 set hold_repair_iterations 400
 repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent \
   -max_utilization $repair_max_utilization -max_iterations $hold_repair_iterations -verbose
