@@ -11,8 +11,9 @@ placement, macros excluded.
 ``signoff.csv`` is written by ``signoff run --record`` (the split runs of
 signoff-5, `whole_run.rst <whole_run.rst>`_, then those of signoff-6,
 `port_faults.rst <port_faults.rst>`_, the runs of signoff-7 that ended,
-`port_timing.rst <port_timing.rst>`_, and those of signoff-8,
-`layout_mends.rst <layout_mends.rst>`_) and is not edited by hand. Later
+`port_timing.rst <port_timing.rst>`_, those of signoff-8,
+`layout_mends.rst <layout_mends.rst>`_, and those of signoff-9,
+`clean_build.rst <clean_build.rst>`_) and is not edited by hand. Later
 sign-off runs compare their figures with it.
 
 .. list-table::
@@ -883,3 +884,53 @@ sign-off runs compare their figures with it.
      - 48,200 router markers
      - not reported
      - `layout_mends.rst <layout_mends.rst>`_
+   * - place-29
+     - ``4b19a24``, ``make signoff`` from a clean checkout of ``ee673db``, Makefile defaults (8 threads)
+     - synthesis, floorplan, grid, global and detailed placement, repair, global route estimate
+     - -92.6
+     - -87.9
+     - not timed
+     - 241 (estimate)
+     - not run
+     - 37,719 (49%)
+     - `clean_build.rst <clean_build.rst>`_
+   * - cts-17
+     - ``4b19a24`` (place-29 database), same command
+     - clock tree, balance step, scan order, hold repair, in 1,153 s
+     - -241.6
+     - -379.3
+     - -26.2 ps SS, -54.3 ps FF
+     - not run
+     - not run
+     - 39,984; +10,813 hold cells
+     - `clean_build.rst <clean_build.rst>`_
+   * - grt-18
+     - ``4b19a24`` (cts-17 database), same command
+     - global route, design and hold repair, incremental route, in 10,378 s
+     - -479.1 (global-route parasitics)
+     - -848.5
+     - -31.7 ps SS, -57.9 ps FF
+     - 233 after the incremental route (123 after the first)
+     - not run
+     - 40,537; +1,437 buffers, +2,480 hold cells
+     - `clean_build.rst <clean_build.rst>`_
+   * - route-14
+     - ``4b19a24`` (grt-18 database), same command
+     - detailed router's first pass (2,543 s), fillers, GDS (325 s)
+     - -535.9 (flow's report, extracted)
+     - -1,182.5
+     - -38.4 ps SS, -65.7 ps FF
+     - not applicable
+     - 47,023 router markers
+     - 40,537
+     - `clean_build.rst <clean_build.rst>`_
+   * - signoff-9
+     - ``4b19a24`` (route-14 database), six split ``signoff run --record`` groups
+     - function, logic, placement, macros, grid, power (176.3 mW), IR (2.50%), corners, parasitics pass
+     - -536.0 (extracted)
+     - -1,183
+     - -38.4 ps SS, -65.7 ps FF
+     - not applicable
+     - routing 42 of 46 items fail; DRC 27 of 30 rules; LVS 3,388 shorts
+     - 40,537
+     - `clean_build.rst <clean_build.rst>`_

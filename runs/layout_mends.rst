@@ -96,7 +96,7 @@ left the capped box: 57 units lie in x 210 to 220 um, y 0 to 35 um, below
 the west end of ``u_in_s.u_data_bank0``, and 30 at the south-east corner of
 ``u_red.u_psum_bank1``. The block still routes with more overflow than
 before the mends (grt-13: 80, grt-14: 26), so the miss stands in
-``signoff/pending`` (``congestion_estimate``). The next step is to lower
+``signoff/pending`` (``global_route_overflow``). The next step is to lower
 the density of the whole south band, where the NI sits between the south
 pins and the macros, rather than of one box in it.
 

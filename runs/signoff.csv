@@ -9,12 +9,12 @@ arles_rtr,bench_reduce_pairs_worst_pct,100
 arles_rtr,bench_reduce_throughput_pct,100
 arles_rtr,bench_reduce_two_fp32_pct,100
 arles_rtr,bench_reduce_two_int32_pct,105.9
-arles_rtr,cell_area_um2,23681.9
+arles_rtr,cell_area_um2,23604.6
 arles_rtr,core_area_um2,77145.1
 arles_rtr,die_area_um2,78374.4
-arles_rtr,hold_slack_ns,-0.04513
+arles_rtr,hold_slack_ns,-0.065681
 arles_rtr,period_ns,0.943
-arles_rtr,power_mw,176.881
-arles_rtr,setup_slack_ns,-0.517112
+arles_rtr,power_mw,176.276
+arles_rtr,setup_slack_ns,-0.535946
 arles_rtr,synth_cells,121133
-arles_rtr,wire_length_um,2.13475e+06
+arles_rtr,wire_length_um,2.11375e+06
